@@ -75,9 +75,10 @@ What a reset of one domain does:
   including thresholds, pulse, both coefficient banks and the phase lock.
   While it is in reset, and until the flag has passed back to ``hclk``,
   stream inputs are ignored, ``tx_out_tvalid`` is 0 and every AHB transfer
-  that is started gets an ERROR response. A bridge transfer in flight when
-  ``rst_n`` falls ends with ERROR and is either performed once before the
-  reset or not at all.
+  that is started gets an ERROR response. A bridge transfer whose
+  acknowledge has not been seen when ``rst_n`` falls ends with ERROR, and is
+  either performed once before the reset or not at all. The interface
+  chapter gives the exact rule.
 * ``hresetn`` alone: the AHB slave and the request side of the bridge return
   to idle. The core keeps running with its registers intact. A transfer whose
   request had not yet been raised is lost. One whose request was raised is
@@ -87,13 +88,17 @@ What a reset of one domain does:
 Minimum reset lengths, long enough for every pipeline and handshake that the
 reset must clear:
 
-=========  ===================  =================================================
+=========  ===================  ==========================================================
 Reset      Minimum low time     Reason
-=========  ===================  =================================================
-rst_n      6 ``hclk`` cycles    two flops of synchronizer in each direction,
-           (30 ns)              plus one ``hclk`` cycle for the slave to answer
-hresetn    2 ``hclk`` cycles    synchronous reset on one ``hclk`` edge with margin
-=========  ===================  =================================================
+=========  ===================  ==========================================================
+rst_n      6 ``hclk`` cycles    the core must still be in reset when the AHB slave has
+           (30 ns)              seen the reset flag, one ``clk`` and up to three ``hclk``
+                                cycles (16 ns) after the reset begins, so that a request
+                                raised meanwhile is never taken after the reset
+hresetn    2 ``hclk`` cycles    one ``hclk`` edge resets the slave. The second cycle keeps
+                                a new request at least 25 ns after a request that the
+                                reset cut short, which the core finishes within 12 ns.
+=========  ===================  ==========================================================
 
 Sample phase and the slot
 -------------------------

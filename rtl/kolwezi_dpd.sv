@@ -320,7 +320,9 @@ module kolwezi_dpd #(
     );
 
     // control and status registers
-    control_regs u_ctrl (
+    control_regs #(
+        .MEMORY_TAPS (MEMORY_TAPS)
+    ) u_ctrl (
         .clk               (clk),
         .rst               (rst),
         .cfr0_bypass       (cfr0_bypass),
