@@ -196,9 +196,9 @@ Offset   Name             Access  Reset       Fields
 0x014    IRQ_ENABLE       RW      0           [13:8] enables for the sticky bits
 0x018    CAPTURE_DELAY    RW      0           [9:0] feedback delay in slots
 0x01C    LOOP_GAIN        RW      0x00004000  [15:0] I, [31:16] Q, Q2.14
-0x020    STEP_SHIFT       RW      see adapt   [4:0] s
-0x024    ERROR_SHIFT      RW      see adapt   [4:0] weighted error block shift
-0x028    BASIS_SHIFT      RW      see adapt   [4:0] order 1, [9:5] order 3,
+0x020    STEP_SHIFT       RW      26          [4:0] s
+0x024    ERROR_SHIFT      RW      10          [4:0] weighted error block shift
+0x028    BASIS_SHIFT      RW      0x2905      [4:0] order 1, [9:5] order 3,
                                               [14:10] order 5
 0x02C    UPDATE_CYCLES    RO      0           [23:0] clk cycles of the last update, from
                                               its start to its end, saturating

@@ -5,9 +5,9 @@
 // during an update is held until the update has ended.
 module control_regs #(
     parameter int          MEMORY_TAPS       = 2,
-    parameter logic [4:0]  STEP_SHIFT_RESET  = 5'd0,
-    parameter logic [4:0]  ERROR_SHIFT_RESET = 5'd0,
-    parameter logic [14:0] BASIS_SHIFT_RESET = 15'd0
+    parameter logic [4:0]  STEP_SHIFT_RESET  = 5'd26,
+    parameter logic [4:0]  ERROR_SHIFT_RESET = 5'd10,
+    parameter logic [14:0] BASIS_SHIFT_RESET = 15'h2905
 ) (
     input  logic        clk,
     input  logic        rst,
