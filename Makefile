@@ -1,0 +1,78 @@
+# Kolwezi-DPD implementation flow: synthesis, floorplan and placement
+#
+# A stage is redone when the content of its inputs changes. Each stage has a
+# stamp file that holds the checksums of its inputs and the tool versions, and
+# the stamp is rewritten only when that list changes, so dates alone never
+# trigger a run.
+
+DESIGN := kolwezi_dpd
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+RTL := $(sort $(wildcard rtl/*.sv))
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+YOSYS ?= yosys
+OPENROAD ?= openroad
+TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
+
+.PHONY: all synth floorplan place check-floorplan test-check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+
+# stage inputs
+SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/platform.tcl flow/reset_enable_map.v
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/platform.tcl flow/settings.tcl
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/report.tcl flow/platform.tcl flow/settings.tcl \
+	constraints/func.sdc constraints/shift.sdc
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "FLOW_HOME $(FLOW_HOME)"; $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(YOSYS) -V)
+
+$(BUILD)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(OPENROAD) -version)
+
+$(BUILD)/place.stamp: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),$(OPENROAD) -version)
+
+# stages
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) RTL_FILES="$(RTL)" $(TIME) -o $(LOGS)/1_synth.time \
+		$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@cat $(BUILD)/reports/synth_units.txt $(BUILD)/reports/synth_vt.txt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/2_floorplan.time \
+		$(OPENROAD) -no_init -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	@cat $(BUILD)/reports/floorplan.txt
+
+$(BUILD)/3_place.odb: $(BUILD)/place.stamp
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/3_place.time \
+		$(OPENROAD) -no_init -exit flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
+	BUILD_DIR=$(BUILD) STAGE=3_place $(TIME) -o $(LOGS)/3_place_report.time \
+		$(OPENROAD) -no_init -exit flow/report.tcl > $(LOGS)/3_place_report.log 2>&1 || { tail -20 $(LOGS)/3_place_report.log; exit 1; }
+	@cat $(BUILD)/reports/3_place.txt
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(BUILD)/3_place.odb
+	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+test-check-floorplan: $(BUILD)/3_place.odb
+	tests/cases/check_floorplan_moved_pin.sh $(BUILD)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)
