@@ -13,8 +13,8 @@ the stage subtracts the sum of the generators' products as they leave. Both stag
 pulse of ``u_pulse``.
 
 Every sample leaves exactly L_CFR = 79 cycles after it enters, bypassed or
-not. With the input and output registers and the predistorter at 24 cycles,
-the chain takes 1 + 2 x 79 + 24 + 1 = 184 cycles, 10 below the plan's 194.
+not. With the input and output registers and the predistorter at 21 cycles,
+the chain takes 1 + 2 x 79 + 21 + 1 = 181 cycles, 13 below the plan's 194.
 
 The bit-exact reference is ``model/cfr.py``. Its ``CfrStage.step`` takes one
 input slot and returns one output slot, and the stage's RTL matches it slot

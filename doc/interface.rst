@@ -220,7 +220,7 @@ Command      Action
 capture      starts a capture, refused while a capture or an update runs
 update       starts an update on the current capture contents, refused while
              a capture or an update runs
-swap         exchanges the coefficient banks at the next slot boundary, or
+swap         copies the shadow bank into the active bank at the next slot boundary, or
              after the update that runs, and sets swap_done
 relock       releases the phase lock at once
 ===========  ================================================================

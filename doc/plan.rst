@@ -73,9 +73,10 @@ What a reset of one domain does:
 
 * ``rst_n`` alone: every ``clk`` register returns to its reset value,
   including thresholds, pulse, both coefficient banks and the phase lock.
-  While it is in reset, and until the flag has passed back to ``hclk``,
-  stream inputs are ignored, ``tx_out_tvalid`` is 0 and every AHB transfer
-  that is started gets an ERROR response. A bridge transfer whose
+  While it is in reset, stream inputs are ignored and ``tx_out_tvalid`` is
+  0. The first valid after the reset ends locks the phase again. Until the
+  flag has passed back to ``hclk``, two ``hclk`` edges after the reset ends,
+  every AHB transfer that is started gets an ERROR response. A bridge transfer whose
   acknowledge has not been seen when ``rst_n`` falls ends with ERROR, and is
   either performed once before the reset or not at all. The interface
   chapter gives the exact rule.

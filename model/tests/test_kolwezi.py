@@ -1,0 +1,232 @@
+"""Tests of the top-level model and of the testbench vectors it writes."""
+
+import cmath
+import filecmp
+import math
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+import pytest
+
+from model import adapt, cfr, dpd, stream
+from model import gen_vectors as gen
+from model import kolwezi as top
+from model.fixed import unpack_iq
+
+ROOT = Path(__file__).resolve().parents[2]
+
+
+def valid_stream(words, phase=0):
+    return [top.SlotInput(tx_valid=True, tx_data=w, tx_phase=phase) for w in words]
+
+
+def gap(count):
+    return [top.SlotInput() for _ in range(count)]
+
+
+def latencies(result, slots):
+    """Output cycle minus input cycle of every sample that came out."""
+    return {cycle - (4 * source + slots[source].tx_phase) for cycle, source, _ in result.outputs}
+
+
+def test_latency_is_the_sum_of_the_units():
+    assert top.latency() == 1 + 2 * cfr.LATENCY_CYCLES + dpd.LATENCY + 1
+    assert top.latency() <= 200
+
+
+@pytest.mark.parametrize("phase", [0, 1, 2, 3])
+def test_reset_settings_pass_samples_unchanged(phase):
+    words = gen.band_limited(120, 0.4, 1)
+    slots = valid_stream(words, phase)
+    result = top.Chain(top.Settings()).run(slots)
+    assert [data for _, _, data in result.outputs] == words
+    assert latencies(result, slots) == {top.latency()}
+
+
+def test_empty_slots_give_no_output():
+    words = gen.band_limited(40, 0.3, 2)
+    slots = valid_stream(words, 1)
+    for n in (3, 4, 17):
+        slots[n].tx_valid = False
+    result = top.Chain(top.Settings()).run(slots)
+    assert [source for _, source, _ in result.outputs] == [n for n in range(40) if n not in (3, 4, 17)]
+    assert latencies(result, slots) == {top.latency()}
+
+
+def test_off_phase_valid_is_dropped_and_flagged():
+    words = gen.band_limited(30, 0.3, 3)
+    slots = valid_stream(words, 2)
+    slots[10].tx_phase = 0
+    slots[12].fb_valid = True
+    slots[12].fb_phase = 3
+    result = top.Chain(top.Settings()).run(slots)
+    assert 10 not in [source for _, source, _ in result.outputs]
+    assert result.phase_errors == 2
+
+
+def test_restart_on_another_phase_keeps_the_latency():
+    words = gen.band_limited(200, 0.3, 4)
+    slots = valid_stream(words[:50], 1) + gap(stream.RELEASE_SLOTS + 5) + valid_stream(words[50:100], 3)
+    result = top.Chain(gen.datapath_settings(2)).run(slots)
+    assert len(result.outputs) == 100
+    assert latencies(result, slots) == {top.latency()}
+
+
+def test_short_gap_keeps_the_lock_and_drops_the_new_phase():
+    words = gen.band_limited(100, 0.3, 5)
+    slots = valid_stream(words[:20], 0) + gap(10) + valid_stream(words[20:40], 2)
+    result = top.Chain(top.Settings()).run(slots)
+    assert len(result.outputs) == 20
+    assert result.phase_errors == 20
+
+
+def test_relock_in_a_gap_takes_the_next_phase():
+    words = gen.band_limited(100, 0.3, 6)
+    slots = valid_stream(words[:20], 0) + gap(10) + valid_stream(words[20:40], 2)
+    result = top.Chain(top.Settings()).run(slots, [top.Event(4 * 22, "relock")])
+    assert len(result.outputs) == 40
+    assert latencies(result, slots) == {top.latency()}
+
+
+def test_bypass_keeps_the_latency_and_passes_the_samples():
+    words = gen.band_limited(300, 0.35, 7)
+    slots = valid_stream(words, 0)
+    settings = gen.datapath_settings(2)
+    active = top.Chain(settings).run(slots)
+    settings.cfr_bypass = (True, True)
+    settings.dpd_bypass = True
+    bypassed = top.Chain(settings).run(slots)
+    assert [d for _, _, d in bypassed.outputs] == words
+    assert [(c, s) for c, s, _ in bypassed.outputs] == [(c, s) for c, s, _ in active.outputs]
+    assert [d for _, _, d in active.outputs] != words
+    assert sum(bypassed.peak_counts) == 0 and sum(active.peak_counts) > 0
+
+
+def test_swap_switches_once_between_two_whole_banks():
+    words = gen.band_limited(200, 0.3, 8)
+    slots = valid_stream(words, 0)
+    settings = top.Settings()
+    old = top.Chain(settings).run(slots)
+    bank = gen.datapath_settings(2).coefficients
+    new_settings = top.Settings()
+    new_settings.coefficients = bank
+    new = top.Chain(new_settings).run(slots)
+    switched = top.Chain(settings).run(slots, [top.Event(4 * 100, "shadow", bank), top.Event(4 * 100, "swap")])
+    choice = [0 if s == o else 1 for (_, _, s), (_, _, o), (_, _, n) in
+              zip(switched.outputs, old.outputs, new.outputs) if o != n]
+    assert choice == sorted(choice) and 0 in choice and 1 in choice
+    for (_, _, s), (_, _, o), (_, _, n) in zip(switched.outputs, old.outputs, new.outputs):
+        assert s in (o, n)
+
+
+def test_capture_alignment_of_feedback():
+    """Feedback that repeats the sample k slots later is captured in step with delay k - offset."""
+    words = gen.band_limited(700, 0.3, 9)
+    lag = 45
+    feedback = [0] * lag + words[:-lag]
+    slots = gen.stream_of(words, phase=0, feedback=feedback)
+    result = top.Chain(top.Settings()).run(slots)
+    delay = lag - gen.fb_offset(0)
+    x_ram, fb_ram, valid = top.capture_images(result, 100, delay)
+    assert valid
+    assert x_ram == fb_ram
+    assert x_ram == words[100:356]
+
+
+def test_capture_with_a_gap_is_invalid():
+    words = gen.band_limited(700, 0.3, 10)
+    slots = gen.stream_of(words, phase=0, feedback=words)
+    slots[150].fb_valid = False
+    result = top.Chain(top.Settings()).run(slots)
+    _, _, valid = top.capture_images(result, 100, 5)
+    assert not valid
+
+
+def test_power_amplifier_against_floating_point():
+    g_i, g_q = top.PA_GAIN
+    gain = complex(g_i, g_q) / 16384
+    for word in gen.band_limited(200, 0.4, 11):
+        i, q = unpack_iq(word)
+        x = complex(i, q) / 32768
+        p = abs(x) ** 2
+        expected = x * (1 - top.PA_C3 / 32768 * p - top.PA_C5 / 32768 * p * p) * gain
+        out_i, out_q = unpack_iq(top.power_amplifier(word))
+        assert abs(complex(out_i, out_q) / 32768 - expected) < 4 / 32768
+    assert abs(cmath.phase(gain) - 2 * math.pi / 3) < 1e-3
+
+
+def test_loop_gain_undoes_the_amplifier_gain():
+    g_i, g_q = unpack_iq(top.loop_gain_for_pa())
+    a_i, a_q = top.PA_GAIN
+    product = complex(g_i, g_q) / 16384 * complex(a_i, a_q) / 16384
+    assert abs(product - 1) < 1e-3
+
+
+def closed_loop(gain, rounds=3, taps=2):
+    """Rounds of capture, update and swap with the amplifier model in the loop; error power in dB."""
+    settings = gen.converge_settings()
+    settings.loop_gain = gain
+    words = gen.converge_signal()
+    period = len(words)
+    active = list(dpd.RESET_BANK)
+    g_i, g_q = unpack_iq(gain)
+    g = complex(g_i, g_q) / 16384
+    powers = []
+    for round_index in range(rounds + 1):
+        predistorter = dpd.Predistorter(taps)
+        predistorter.banks.active = list(active)
+        outputs = [predistorter.step(w) for w in words + words][period:]
+        feedback = [top.power_amplifier(y) for y in outputs]
+        error = signal = 0.0
+        for x_word, fb_word in zip(words, feedback):
+            x = complex(*unpack_iq(x_word))
+            error += abs(g * complex(*unpack_iq(fb_word)) - x) ** 2
+            signal += abs(x) ** 2
+        powers.append(10 * math.log10(error / signal))
+        if round_index == rounds:
+            break
+        start = 37 * round_index
+        x_ram = [words[(start + n) % period] for n in range(adapt.SAMPLES)]
+        fb_ram = [feedback[(start + n) % period] for n in range(adapt.SAMPLES)]
+        active = top.update(settings, x_ram, fb_ram, active, taps)
+    return powers
+
+
+def test_convergence_with_the_loop_gain():
+    powers = closed_loop(top.loop_gain_for_pa())
+    assert all(b < a - 0.5 for a, b in zip(powers, powers[1:]))
+    assert powers[-1] < powers[0] - 3
+
+
+def test_no_convergence_without_the_loop_gain():
+    powers = closed_loop(0x00004000, rounds=2)
+    assert powers[-1] > powers[0]
+
+
+def test_setup_writes_swap_only_changed_banks():
+    settings = top.Settings()
+    assert (top.ADDR_COMMAND, top.COMMAND_SWAP) not in settings.writes(2)
+    settings.coefficients = gen.datapath_settings(2).coefficients
+    writes = settings.writes(2)
+    assert writes.index((top.ADDR_COMMAND, top.COMMAND_SWAP)) > max(
+        n for n, (a, _) in enumerate(writes) if top.ADDR_SHADOW <= a < top.ADDR_SHADOW + 48)
+    assert all(not (top.ADDR_SHADOW + 8 <= a < top.ADDR_SHADOW + 16) for a, _ in writes)
+    assert writes[-1][0] == top.ADDR_CONTROL
+
+
+def test_generated_files_name_their_generator(tmp_path):
+    gen.registers_cases(tmp_path, 2)
+    for path in tmp_path.iterdir():
+        first = path.read_text().split("\n", 1)[0]
+        assert first.startswith("// Generated by model/gen_vectors.py")
+
+
+def test_committed_vectors_are_current(tmp_path):
+    """The files in tests/cases/ are what the generator writes now."""
+    gen.main(["--out", str(tmp_path)])
+    committed = ROOT / "tests" / "cases"
+    names = sorted(p.name for p in tmp_path.iterdir())
+    match, mismatch, errors = filecmp.cmpfiles(committed, tmp_path, names, shallow=False)
+    assert not mismatch and not errors, f"regenerate with python3 model/gen_vectors.py: {mismatch + errors}"
