@@ -14,7 +14,7 @@ through windows on the register bus.
 The engine has one complex multiplier made of four real 32x18 multipliers,
 each with its own operand registers, so the four can work as one complex
 product or one by one. Everything else is adders, the two block shifters and
-the SRAMs. An update with two memory taps takes 16,568 cycles.
+the SRAMs. An update with two memory taps takes 16,636 cycles.
 
 The bit-exact reference is ``model/adapt.py``. Its ``capture`` function gives
 the SRAM contents of a capture, ``update`` the new shadow bank and
@@ -255,14 +255,14 @@ first read of the next.
 Pass                 Cycles  Contents
 ===================  ======  ==================================================
 start                2       first read in cycle 2
-error                263     capture read n, buffer write n + 7
-twiddle stage        263     256 reads, last write 262
+error                264     capture read n, buffer write n + 8
+twiddle stage        264     256 reads, last write 263
 weighting            260     last error stage, loads a(1, 0) alongside
-gradient             260     last stage of a coefficient, loads the next
+gradient             261     last stage of a coefficient, loads the next
                              order-1 basis alongside
-order-3 load         267     capture read n, buffer write n + 11
-order-5 load         527     reads in 2n and 2n + 9, buffer write 2n + 16
-last gradient        268     done and the last shadow write in its cycle 268
+order-3 load         269     capture read n, buffer write n + 13
+order-5 load         530     reads in 2n and 2n + 11, buffer write 2n + 19
+last gradient        271     done and the last shadow write in its cycle 271
 ===================  ======  ==================================================
 
 The pipeline of a twiddle stage explains its length. For the pair read in
@@ -274,34 +274,47 @@ Cycle  Step
 T      read top word (address generation registered one cycle earlier)
 T+1    read bottom word, top word at the macro output
 T+2    top word registered
-T+3    bottom word registered, sum and difference formed
-T+4    multiplier operands and top output registered
-T+5    top output written, Booth rows compressed to two
-T+6    products
-T+7    complex sums rounded
-T+8    bottom output written
+T+3    bottom word registered
+T+4    low halves of sum and difference registered
+T+5    top output and multiplier operands registered
+T+6    top output written, Booth rows compressed to two
+T+7    rows of the complex sums compressed to two
+T+8    low halves of the complex sums registered, high halves added and
+       rounded into the write register
+T+9    bottom output written
 =====  ==================================================================
 
-The last pair is read in cycles 254 and 255 and written by cycle 262, so the
-next stage can read the buffer from cycle 263 on. Top and bottom writes fall
-on odd and even cycles and never collide.
+The last pair is read in cycles 254 and 255 and written by cycle 263, so the
+next stage can read the buffer from cycle 264 on. Top and bottom writes fall
+on even and odd cycles and never collide.
 
-A gradient stage ends its sum in its cycle 266. The shadow word of that
-coefficient is read continuously from the start of the stage and the new
-value is written in cycle 268 of the stage, during the next pass. For the
-last coefficient that cycle is the end of the update.
+Logic mapping relaxes every adder until it just meets its delay target, so a
+wide carry-propagate add would always end close to the clock period. Every
+add wider than about 17 bits is therefore split over two cycles with the
+carry registered: the butterfly at bit 16, the product and complex-sum adders
+and the gradient accumulators at bit 25. The complex sums never wait for the
+products. They compress the carry-save rows of both multipliers and an offset
+row to two rows. A subtracted product enters as its inverted rows, and the
+offset adds the 2 that completes the negation, the rounding constant and, in
+the error pass, -x * 2^14.
+
+A gradient stage ends its sum in its cycle 268. The shadow word of that
+coefficient is read continuously from the start of the stage. The difference
+is registered before its saturation, and the new value is written in cycle
+271 of the stage, during the next pass. For the last coefficient that cycle
+is the end of the update.
 
 ============  ========  ========  =================
 MEMORY_TAPS   Cycles    Bound     Cycles per tap
 ============  ========  ========  =================
-2             16,568    18,000
-3             23,665    25,000    7,097
-4             30,762    32,000    7,097
+2             16,636    18,000
+3             23,762    25,000    7,126
+4             30,888    32,000    7,126
 ============  ========  ========  =================
 
-In general the update takes 2,374 + 7,097 * M cycles, which is what
-UPDATE_CYCLES reads after an update. Of the 7,097 cycles of a tap, 6,303 are
-the three transforms and 794 the two exposed basis loads.
+In general the update takes 2,384 + 7,126 * M cycles, which is what
+UPDATE_CYCLES reads after an update. Of the 7,126 cycles of a tap, 6,327 are
+the three transforms and 799 the two exposed basis loads.
 
 Handshake and ports
 ^^^^^^^^^^^^^^^^^^^
@@ -396,19 +409,24 @@ Implementation
 ============================  ========================================================
 Item                          Figure
 ============================  ========================================================
-real multipliers              4, 32 x 18 signed, radix-4 Booth, 2 stages after the
-                              operand registers
-flip-flops in u_adapt         about 2,360
-standard cells in u_adapt     about 22,800 at synthesis, multipliers about 12,000
+real multipliers              4, 32 x 18 signed, radix-4 Booth, 3 stages after the
+                              operand registers (rows, low half, high half)
+complex sums                  from the rows, 3 stages (rows, low half, high half)
+flip-flops in u_adapt         about 3,190
+standard cells in u_adapt     about 23,100 at synthesis, complex multiplier with its
+                              sums about 16,700
+worst setup slack in u_adapt  about 117 ps, in the Booth stage
 flip-flops in u_capture       about 200, about 800 cells
 SRAMs                         u_ram_x, u_ram_fb (256x32) in u_capture, u_ram_fft_a,
                               u_ram_fft_b, u_ram_err (256x64) and u_ram_wgt (256x32)
                               in u_adapt
 ============================  ========================================================
 
-The cell figures come from a synthesis of the unit alone with prefix adders.
-With ripple-carry adders the 46-bit accumulators, the 50-bit product adders
-and the complex sums do not meet 1.0 ns at the slow corner.
+The figures come from a synthesis of the unit alone with the settings of the
+block flow, and the slack from a register-to-register timing run of that
+netlist at the slow corner with 30 ps uncertainty and 5% derate, ideal clocks
+and no wires. The multiplier count is that of the complex multiplier
+synthesized as its own module.
 
 Verification
 ------------
@@ -423,9 +441,16 @@ The unit bench in ``tests/unit/adapt/`` runs ``u_capture`` and ``u_adapt``
 together against vectors that ``tests/unit/adapt/gen_vectors.py`` writes into
 ``tests/cases/adapt/``. It captures from slot streams with delays 0, 5 and
 1023 and checks both records and the valid flag through the windows. It then
-loads three update cases (an amplifier loop, full-scale random data with
-extreme shifts, and random data that saturates part of the 18-bit spectra),
+loads four update cases (an amplifier loop, full-scale random data with
+extreme shifts, random data that saturates part of the 18-bit spectra, and
+small samples with shifts of 14 that keep every bit of the order-1 spectra),
 runs two updates of each and compares the shadow bank bit for bit and the
-cycle count exactly. It also checks the window errors while the units are in
-use and a weight read in the first idle cycle. ``run.sh`` builds it with
-Verilator for any tap count, and it runs in Icarus as well.
+cycle count exactly. The shadow bank keeps only the top bits of a gradient,
+so the bench also compares the exact 46-bit gradient of every coefficient as
+the engine finishes it and the whole weighted error SRAM after each update.
+It also checks the window errors while the units are in use and a weight
+read in the first idle cycle. A directed bench (``butterfly_tb.sv``) feeds the
+two-stage butterfly pairs back to back, including the low halves that carry 2
+into the high half of a - b + 1, which random transforms practically never
+reach. ``run.sh`` builds both with Verilator for any tap count, and both run
+in Icarus as well.

@@ -209,14 +209,14 @@ def coefficient_order(taps):
 
 START_CYCLES = 2
 PASS_CYCLES = {
-    "error": 263,
-    "stage": 263,
+    "error": 264,
+    "stage": 264,
     "weight": 260,
-    "gradient": 260,
-    "load3": 267,
-    "load5": 527,
+    "gradient": 261,
+    "load3": 269,
+    "load5": 530,
 }
-FINAL_CYCLES = 268
+FINAL_CYCLES = 271
 
 
 def schedule(taps):

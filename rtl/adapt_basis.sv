@@ -1,6 +1,6 @@
 // Capture-side registers of the adaptation engine: the samples read from the capture,
 // the x delay line and the basis arithmetic after the real multipliers
-// (p1, p2, b3 and b5, each rounded half up and saturated).
+// (p2, b3 and b5, each rounded half up and saturated; p1 comes from the complex sums).
 module adapt_basis (
     input  logic        clk,
 
@@ -11,7 +11,6 @@ module adapt_basis (
     input  logic [31:0] read_fb,
 
     // product strobes
-    input  logic        load_power1,
     input  logic        load_power2,
     input  logic        load_basis3,
     input  logic        load_basis5,
@@ -22,9 +21,8 @@ module adapt_basis (
 
     output logic [31:0] sample,
     output logic [31:0] feedback,
-    output logic [31:0] error_delayed,
-    output logic [31:0] scale_delayed,
-    output logic [15:0] power1,
+    output logic [31:0] error_sample,
+    output logic [31:0] scale_sample,
     output logic [15:0] power2,
     output logic [31:0] basis
 );
@@ -37,30 +35,25 @@ module adapt_basis (
         end
     end
 
-    // x delay line for the error pass (3 cycles) and the order-3 load (4 cycles)
-    logic [31:0] delay1;
+    // x delay line for the error pass (1 cycle) and the order-3 load (5 cycles)
     logic [31:0] delay2;
+    logic [31:0] delay3;
+    logic [31:0] delay4;
 
     always_ff @(posedge clk) begin
-        delay1 <= sample;
-        delay2 <= delay1;
-        error_delayed <= delay2;
-        scale_delayed <= error_delayed;
+        error_sample <= sample;
+        delay2 <= error_sample;
+        delay3 <= delay2;
+        delay4 <= delay3;
+        scale_sample <= delay4;
     end
 
-    // p = I*I + Q*Q, p1 and p2
-    logic [32:0] power_sum;
-    logic [32:0] power_rounded;
+    // p2
     logic [33:0] square_rounded;
 
-    assign power_sum = product0[32:0] + product1[32:0];
-    assign power_rounded = power_sum + 33'h4000;
     assign square_rounded = product2[33:0] + 34'h4000;
 
     always_ff @(posedge clk) begin
-        if (load_power1) begin
-            power1 <= power_rounded[32:31] != 2'b00 ? 16'hFFFF : power_rounded[30:15];
-        end
         if (load_power2) begin
             power2 <= square_rounded[33:31] != 3'b000 ? 16'hFFFF : square_rounded[30:15];
         end

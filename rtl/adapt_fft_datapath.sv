@@ -70,23 +70,23 @@ module adapt_fft_datapath (
     localparam int DOT = 2;
 
     // tag delay chains, index = cycles after the issue; kinds travel as step strobes
-    logic [6:1]       error_at;
-    logic [2:1]       load1_at;
-    logic [10:1]      load3_at;
-    logic [9:1]       square5_at;
-    logic [6:1]       scale5_at;
-    logic [6:1]       twiddle_at;
-    logic [9:1]       weight_at;
-    logic [10:1]      dot_at;
-    logic             capture_read_d1;
-    logic             capture_zero_d1;
-    logic [10:1][7:0] capture_sample_d;
-    logic [2:1]       fft_read_d;
-    logic [6:1]       fft_bottom_d;
-    logic [6:1]       fft_from_b_d;
-    logic [9:1][7:0]  fft_address_d;
-    logic [10:1]      fft_first_d;
-    logic [10:1]      fft_last_d;
+    logic [7:1]        error_at;
+    logic [2:1]        load1_at;
+    logic [12:1]       load3_at;
+    logic [11:1]       square5_at;
+    logic [7:1]        scale5_at;
+    logic [7:1]        twiddle_at;
+    logic [11:1]       weight_at;
+    logic [12:1]       dot_at;
+    logic              capture_read_d1;
+    logic              capture_zero_d1;
+    logic [12:1][7:0]  capture_sample_d;
+    logic [3:1]        fft_read_d;
+    logic [7:1]        fft_bottom_d;
+    logic [7:1]        fft_from_b_d;
+    logic [11:1][7:0]  fft_address_d;
+    logic [12:1]       fft_first_d;
+    logic [12:1]       fft_last_d;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -101,27 +101,27 @@ module adapt_fft_datapath (
             capture_read_d1 <= 1'b0;
             fft_read_d <= '0;
         end else begin
-            error_at <= {error_at[5:1], capture_valid && capture_kind[ERROR]};
+            error_at <= {error_at[6:1], capture_valid && capture_kind[ERROR]};
             load1_at <= {load1_at[1], capture_valid && capture_kind[LOAD1]};
-            load3_at <= {load3_at[9:1], capture_valid && capture_kind[LOAD3]};
-            square5_at <= {square5_at[8:1], capture_valid && capture_kind[LOAD5_SQUARE]};
-            scale5_at <= {scale5_at[5:1], capture_valid && capture_kind[LOAD5_SCALE]};
-            twiddle_at <= {twiddle_at[5:1], fft_valid && fft_kind[TWIDDLE]};
-            weight_at <= {weight_at[8:1], fft_valid && fft_kind[WEIGHT]};
-            dot_at <= {dot_at[9:1], fft_valid && fft_kind[DOT]};
+            load3_at <= {load3_at[11:1], capture_valid && capture_kind[LOAD3]};
+            square5_at <= {square5_at[10:1], capture_valid && capture_kind[LOAD5_SQUARE]};
+            scale5_at <= {scale5_at[6:1], capture_valid && capture_kind[LOAD5_SCALE]};
+            twiddle_at <= {twiddle_at[6:1], fft_valid && fft_kind[TWIDDLE]};
+            weight_at <= {weight_at[10:1], fft_valid && fft_kind[WEIGHT]};
+            dot_at <= {dot_at[11:1], fft_valid && fft_kind[DOT]};
             capture_read_d1 <= capture_valid;
-            fft_read_d <= {fft_read_d[1], fft_valid};
+            fft_read_d <= {fft_read_d[2:1], fft_valid};
         end
     end
 
     always_ff @(posedge clk) begin
-        capture_sample_d <= {capture_sample_d[9:1], capture_sample};
+        capture_sample_d <= {capture_sample_d[11:1], capture_sample};
         capture_zero_d1 <= capture_zero;
-        fft_bottom_d <= {fft_bottom_d[5:1], fft_bottom};
-        fft_from_b_d <= {fft_from_b_d[5:1], fft_from_b};
-        fft_address_d <= {fft_address_d[8:1], fft_address};
-        fft_first_d <= {fft_first_d[9:1], fft_first};
-        fft_last_d <= {fft_last_d[9:1], fft_last};
+        fft_bottom_d <= {fft_bottom_d[6:1], fft_bottom};
+        fft_from_b_d <= {fft_from_b_d[6:1], fft_from_b};
+        fft_address_d <= {fft_address_d[10:1], fft_address};
+        fft_first_d <= {fft_first_d[11:1], fft_first};
+        fft_last_d <= {fft_last_d[11:1], fft_last};
     end
 
     // settings
@@ -131,7 +131,8 @@ module adapt_fft_datapath (
     assign gain_i = loop_gain[15:0];
     assign gain_q = loop_gain[31:16];
 
-    // twiddle lookup and quadrant fold
+    // twiddle lookup and quadrant fold, ready with the second butterfly stage
+    logic [6:0]  twiddle_index;
     logic [16:0] rom_cosine;
     logic [16:0] rom_sine;
     logic [16:0] cosine_q;
@@ -140,8 +141,12 @@ module adapt_fft_datapath (
     logic [17:0] twiddle_i;
     logic [17:0] twiddle_q;
 
+    always_ff @(posedge clk) begin
+        twiddle_index <= fft_twiddle;
+    end
+
     adapt_twiddle_rom u_twiddle_rom (
-        .index  (fft_twiddle[5:0]),
+        .index  (twiddle_index[5:0]),
         .cosine (rom_cosine),
         .sine   (rom_sine)
     );
@@ -149,7 +154,7 @@ module adapt_fft_datapath (
     always_ff @(posedge clk) begin
         cosine_q <= rom_cosine;
         sine_q <= rom_sine;
-        quadrant_q <= fft_twiddle[6];
+        quadrant_q <= twiddle_index[6];
     end
 
     always_ff @(posedge clk) begin
@@ -162,19 +167,9 @@ module adapt_fft_datapath (
         end
     end
 
-    // transform read data and butterfly
+    // transform read data
     logic [63:0] read_q;
     logic [63:0] top_input;
-    logic [31:0] sum_half_i;
-    logic [31:0] sum_half_q;
-    logic [31:0] difference_i;
-    logic [31:0] difference_q;
-    logic [31:0] difference_half_i;
-    logic [31:0] difference_half_q;
-    logic [31:0] top_i;
-    logic [31:0] top_q;
-    logic [31:0] bottom_i;
-    logic [31:0] bottom_q;
 
     always_ff @(posedge clk) begin
         if (fft_read_d[1]) begin
@@ -185,31 +180,69 @@ module adapt_fft_datapath (
         end
     end
 
-    function automatic logic [31:0] half_sum(input logic [31:0] a, input logic [31:0] b);
-        logic [32:0] sum;
-        sum = {a[31], a} + {b[31], b} + 33'd1;
-        return sum[32:1];
-    endfunction
+    // Butterfly in two stages split at bit 16, because a 33-bit add does not fit one
+    // cycle after mapping. With a = top and b = bottom, the first stage adds the low
+    // halves of a + b + 1, a - b and a - b + 1; the last can carry 2 into the high half.
+    logic        butterfly_low;
+    logic        butterfly_high;
+    logic [16:0] sum_low_i;
+    logic [16:0] sum_low_q;
+    logic [16:0] difference_low_i;
+    logic [16:0] difference_low_q;
+    logic [17:0] round_low_i;
+    logic [17:0] round_low_q;
+    logic [31:0] top_high;
+    logic [31:0] bottom_high;
 
-    function automatic logic [31:0] half_difference(input logic [31:0] a, input logic [31:0] b);
-        logic [32:0] difference;
-        difference = {a[31], a} - {b[31], b} + 33'd1;
-        return difference[32:1];
-    endfunction
-
-    assign sum_half_i = half_sum(top_input[31:0], read_q[31:0]);
-    assign sum_half_q = half_sum(top_input[63:32], read_q[63:32]);
-    assign difference_half_i = half_difference(top_input[31:0], read_q[31:0]);
-    assign difference_half_q = half_difference(top_input[63:32], read_q[63:32]);
-    assign difference_i = top_input[31:0] - read_q[31:0];
-    assign difference_q = top_input[63:32] - read_q[63:32];
+    assign butterfly_low = fft_read_d[2] && fft_bottom_d[2];
+    assign butterfly_high = fft_read_d[3] && fft_bottom_d[3];
 
     always_ff @(posedge clk) begin
-        if (fft_read_d[2] && fft_bottom_d[2]) begin
-            top_i <= sum_half_i;
-            top_q <= sum_half_q;
-            bottom_i <= difference_half_i;
-            bottom_q <= difference_half_q;
+        if (butterfly_low) begin
+            sum_low_i <= {1'b0, top_input[15:0]} + {1'b0, read_q[15:0]} + 17'd1;
+            sum_low_q <= {1'b0, top_input[47:32]} + {1'b0, read_q[47:32]} + 17'd1;
+            difference_low_i <= {1'b0, top_input[15:0]} + {1'b0, ~read_q[15:0]} + 17'd1;
+            difference_low_q <= {1'b0, top_input[47:32]} + {1'b0, ~read_q[47:32]} + 17'd1;
+            round_low_i <= {2'b00, top_input[15:0]} + {2'b00, ~read_q[15:0]} + 18'd2;
+            round_low_q <= {2'b00, top_input[47:32]} + {2'b00, ~read_q[47:32]} + 18'd2;
+            top_high <= {top_input[63:48], top_input[31:16]};
+            bottom_high <= {read_q[63:48], read_q[31:16]};
+        end
+    end
+
+    // second stage: high halves, sign-extended to 17 bits
+    function automatic logic [16:0] wide(input logic [15:0] value);
+        return {value[15], value};
+    endfunction
+
+    logic [16:0] sum_high_i;
+    logic [16:0] sum_high_q;
+    logic [15:0] difference_high_i;
+    logic [15:0] difference_high_q;
+    logic [16:0] round_high_i;
+    logic [16:0] round_high_q;
+    logic [31:0] difference_i;
+    logic [31:0] difference_q;
+    logic [31:0] top_i;
+    logic [31:0] top_q;
+    logic [31:0] bottom_i;
+    logic [31:0] bottom_q;
+
+    assign sum_high_i = wide(top_high[15:0]) + wide(bottom_high[15:0]) + 17'(sum_low_i[16]);
+    assign sum_high_q = wide(top_high[31:16]) + wide(bottom_high[31:16]) + 17'(sum_low_q[16]);
+    assign difference_high_i = top_high[15:0] + ~bottom_high[15:0] + 16'(difference_low_i[16]);
+    assign difference_high_q = top_high[31:16] + ~bottom_high[31:16] + 16'(difference_low_q[16]);
+    assign round_high_i = wide(top_high[15:0]) + ~wide(bottom_high[15:0]) + 17'(round_low_i[17:16]);
+    assign round_high_q = wide(top_high[31:16]) + ~wide(bottom_high[31:16]) + 17'(round_low_q[17:16]);
+    assign difference_i = {difference_high_i, difference_low_i[15:0]};
+    assign difference_q = {difference_high_q, difference_low_q[15:0]};
+
+    always_ff @(posedge clk) begin
+        if (butterfly_high) begin
+            top_i <= {sum_high_i, sum_low_i[15:1]};
+            top_q <= {sum_high_q, sum_low_q[15:1]};
+            bottom_i <= {round_high_i, round_low_i[15:1]};
+            bottom_q <= {round_high_q, round_low_q[15:1]};
         end
     end
 
@@ -217,8 +250,8 @@ module adapt_fft_datapath (
     logic [31:0] bin_i;
     logic [31:0] bin_q;
 
-    assign bin_i = fft_bottom_d[4] ? bottom_i : top_i;
-    assign bin_q = fft_bottom_d[4] ? bottom_q : top_q;
+    assign bin_i = fft_bottom_d[5] ? bottom_i : top_i;
+    assign bin_q = fft_bottom_d[5] ? bottom_q : top_q;
 
     // weights, read at the bit-reversed bin
     logic [15:0] weight_q;
@@ -234,13 +267,13 @@ module adapt_fft_datapath (
             weight_read <= 1'b0;
             weight_read_address <= '0;
         end else begin
-            weight_read <= weight_at[1];
-            weight_read_address <= reversed(fft_address_d[1]);
+            weight_read <= weight_at[2];
+            weight_read_address <= reversed(fft_address_d[2]);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (weight_at[3]) begin
+        if (weight_at[4]) begin
             weight_q <= weight_read_data[15:0];
         end
     end
@@ -254,25 +287,35 @@ module adapt_fft_datapath (
             error_read <= 1'b0;
             error_read_address <= '0;
         end else begin
-            error_read <= dot_at[3];
-            error_read_address <= fft_address_d[3];
+            error_read <= dot_at[4];
+            error_read_address <= fft_address_d[4];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (dot_at[5]) begin
+        if (dot_at[6]) begin
             error_i <= error_read_data[17:0];
             error_q <= error_read_data[49:32];
         end
     end
 
-    // products
+    // products and complex sums
     logic [49:0] product0;
     logic [49:0] product1;
     logic [49:0] product2;
     logic [49:0] product3;
+    logic [24:0] combine_low_i;
+    logic [24:0] combine_low_q;
+    logic [49:0] combine_next_i;
+    logic [49:0] combine_next_q;
+    logic [49:0] combine_i;
+    logic [49:0] combine_q;
 
     // block shifts: weighted error bins, basis spectrum and the step of a finished gradient
+    logic [24:0] gradient_low_i;
+    logic [24:0] gradient_low_q;
+    logic [20:0] gradient_high_i;
+    logic [20:0] gradient_high_q;
     logic [45:0] gradient_i;
     logic [45:0] gradient_q;
     logic [52:0] shift_value_i;
@@ -282,8 +325,11 @@ module adapt_fft_datapath (
     logic [17:0] shifted_i;
     logic [17:0] shifted_q;
 
+    assign gradient_i = {gradient_high_i, gradient_low_i};
+    assign gradient_q = {gradient_high_q, gradient_low_q};
+
     always_comb begin
-        if (weight_at[7]) begin
+        if (weight_at[9]) begin
             shift_value_i = {product0, 3'b000};
             shift_value_q = {product1, 3'b000};
             shift_amount = error_shift;
@@ -298,7 +344,7 @@ module adapt_fft_datapath (
         end
     end
 
-    assign shift_load = weight_at[7] || dot_at[4] || gradient_ready;
+    assign shift_load = weight_at[9] || dot_at[5] || gradient_ready;
 
     adapt_block_shift u_shift_i (
         .clk     (clk),
@@ -328,10 +374,10 @@ module adapt_fft_datapath (
     assign select_next = {
         scale5_at[1],
         load3_at[1] || square5_at[1],
-        weight_at[3],
-        dot_at[5],
+        weight_at[4],
+        dot_at[6],
         error_at[1],
-        twiddle_at[1] && fft_bottom_d[1]
+        twiddle_at[2] && fft_bottom_d[2]
     };
 
     always_ff @(posedge clk) begin
@@ -343,126 +389,158 @@ module adapt_fft_datapath (
         end else begin
             select0 <= select_next;
             select1 <= select_next;
-            select2 <= {square5_at[5], load3_at[5], select_next[2:0]};
-            select3 <= {load3_at[5], select_next[2:0]};
+            select2 <= {square5_at[6], load3_at[6], select_next[2:0]};
+            select3 <= {load3_at[6], select_next[2:0]};
         end
     end
 
     // capture-side registers and basis arithmetic
     logic [31:0] sample;
     logic [31:0] feedback;
-    logic [31:0] error_delayed;
-    logic [31:0] scale_delayed;
+    logic [31:0] error_sample;
+    logic [31:0] scale_sample;
     logic [15:0] power1;
     logic [15:0] power2;
     logic [31:0] basis;
 
     adapt_basis u_basis (
-        .clk           (clk),
-        .load_sample   (capture_read_d1),
-        .zero_sample   (capture_zero_d1),
-        .read_x        (capture_read_x),
-        .read_fb       (capture_read_fb),
-        .load_power1   (load3_at[5] || square5_at[5]),
-        .load_power2   (square5_at[9]),
-        .load_basis3   (load3_at[9]),
-        .load_basis5   (scale5_at[5]),
-        .product0      (product0),
-        .product1      (product1),
-        .product2      (product2),
-        .product3      (product3),
-        .sample        (sample),
-        .feedback      (feedback),
-        .error_delayed (error_delayed),
-        .scale_delayed (scale_delayed),
-        .power1        (power1),
-        .power2        (power2),
-        .basis         (basis)
-    );
-
-    adapt_complex_multiplier u_multiplier (
         .clk          (clk),
-        .select0      (select0),
-        .select1      (select1),
-        .select2      (select2),
-        .select3      (select3),
-        .difference_i (difference_i),
-        .difference_q (difference_q),
-        .twiddle_i    (twiddle_i),
-        .twiddle_q    (twiddle_q),
-        .feedback_i   (feedback[15:0]),
-        .feedback_q   (feedback[31:16]),
-        .gain_i       (gain_i),
-        .gain_q       (gain_q),
-        .bin_i        (bin_i),
-        .bin_q        (bin_q),
-        .weight       (weight_q),
-        .basis_i      (shifted_i),
-        .basis_q      (shifted_q),
-        .error_i      (error_i),
-        .error_q      (error_q),
-        .sample_i     (sample[15:0]),
-        .sample_q     (sample[31:16]),
-        .delayed_i    (scale_delayed[15:0]),
-        .delayed_q    (scale_delayed[31:16]),
-        .power1       (power1),
-        .power2       (power2),
+        .load_sample  (capture_read_d1),
+        .zero_sample  (capture_zero_d1),
+        .read_x       (capture_read_x),
+        .read_fb      (capture_read_fb),
+        .load_power2  (square5_at[11]),
+        .load_basis3  (load3_at[11]),
+        .load_basis5  (scale5_at[6]),
         .product0     (product0),
         .product1     (product1),
         .product2     (product2),
-        .product3     (product3)
+        .product3     (product3),
+        .sample       (sample),
+        .feedback     (feedback),
+        .error_sample (error_sample),
+        .scale_sample (scale_sample),
+        .power2       (power2),
+        .basis        (basis)
     );
 
-    // combine: twiddle and loop-gain products, gradient terms
+    // p1 of the order-3 and order-5 loads is the complex sum I*I + Q*Q + 2^14, taken
+    // straight from its register in the one cycle the operands need it
+    assign power1 = combine_i[32:31] != 2'b00 ? 16'hFFFF : combine_i[30:15];
+
+    // Complex sum setup, one cycle before the rows reach it. A subtracted product needs
+    // 2 in the offset. The error offset holds -x * 2^14 and the rounding bit.
+    logic        combine_load;
+    logic        negate_i;
+    logic        negate_q;
+    logic [49:0] offset_i;
+    logic [49:0] offset_q;
     logic        combine_error;
     logic        combine_twiddle;
     logic        combine_dot;
-    logic [51:0] term0;
-    logic [51:0] term1;
-    logic [51:0] term2;
-    logic [51:0] term3;
-    logic [51:0] offset_i;
-    logic [51:0] offset_q;
-    logic [51:0] combine_i;
-    logic [51:0] combine_q;
+    logic        combine_power;
+    logic [16:0] negative_x_i;
+    logic [16:0] negative_x_q;
 
-    assign combine_error = error_at[5];
-    assign combine_twiddle = twiddle_at[5] && fft_bottom_d[5];
-    assign combine_dot = dot_at[9];
+    assign combine_error = error_at[3];
+    assign combine_twiddle = twiddle_at[4] && fft_bottom_d[4];
+    assign combine_dot = dot_at[8];
+    assign combine_power = load3_at[3] || square5_at[3];
+    assign negative_x_i = -{error_sample[15], error_sample[15:0]};
+    assign negative_x_q = -{error_sample[31], error_sample[31:16]};
 
-    assign term0 = {{2{product0[49]}}, product0};
-    assign term1 = {{2{product1[49]}}, product1};
-    assign term2 = {{2{product2[49]}}, product2};
-    assign term3 = {{2{product3[49]}}, product3};
-
-    always_comb begin
-        if (combine_error) begin
-            offset_i = 52'd1 - {{22{error_delayed[15]}}, error_delayed[15:0], 14'd0};
-            offset_q = 52'd1 - {{22{error_delayed[31]}}, error_delayed[31:16], 14'd0};
-        end else if (combine_twiddle) begin
-            offset_i = 52'h10000;
-            offset_q = 52'h10000;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            combine_load <= 1'b0;
+            negate_i <= 1'b0;
+            negate_q <= 1'b0;
         end else begin
-            offset_i = '0;
-            offset_q = '0;
+            combine_load <= combine_error || combine_twiddle || combine_dot || combine_power;
+            negate_i <= combine_error || combine_twiddle;
+            negate_q <= combine_dot;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (combine_dot) begin
-            combine_i <= term0 + term1;
-            combine_q <= term2 - term3;
-        end else if (combine_error || combine_twiddle) begin
-            combine_i <= term0 - term1 + offset_i;
-            combine_q <= term2 + term3 + offset_q;
+        if (combine_error) begin
+            offset_i <= {{19{negative_x_i[16]}}, negative_x_i, 14'd3};
+            offset_q <= {{19{negative_x_q[16]}}, negative_x_q, 14'd1};
+        end else if (combine_twiddle) begin
+            offset_i <= 50'h10002;
+            offset_q <= 50'h10000;
+        end else if (combine_dot) begin
+            offset_i <= '0;
+            offset_q <= 50'd2;
+        end else begin
+            offset_i <= 50'h4000;
+            offset_q <= '0;
         end
     end
 
-    // gradient accumulators
+    adapt_complex_multiplier u_multiplier (
+        .clk            (clk),
+        .select0        (select0),
+        .select1        (select1),
+        .select2        (select2),
+        .select3        (select3),
+        .difference_i   (difference_i),
+        .difference_q   (difference_q),
+        .twiddle_i      (twiddle_i),
+        .twiddle_q      (twiddle_q),
+        .feedback_i     (feedback[15:0]),
+        .feedback_q     (feedback[31:16]),
+        .gain_i         (gain_i),
+        .gain_q         (gain_q),
+        .bin_i          (bin_i),
+        .bin_q          (bin_q),
+        .weight         (weight_q),
+        .basis_i        (shifted_i),
+        .basis_q        (shifted_q),
+        .error_i        (error_i),
+        .error_q        (error_q),
+        .sample_i       (sample[15:0]),
+        .sample_q       (sample[31:16]),
+        .delayed_i      (scale_sample[15:0]),
+        .delayed_q      (scale_sample[31:16]),
+        .power1         (power1),
+        .power2         (power2),
+        .combine_load   (combine_load),
+        .negate_i       (negate_i),
+        .negate_q       (negate_q),
+        .offset_i       (offset_i),
+        .offset_q       (offset_q),
+        .product0       (product0),
+        .product1       (product1),
+        .product2       (product2),
+        .product3       (product3),
+        .combine_low_i  (combine_low_i),
+        .combine_low_q  (combine_low_q),
+        .combine_next_i (combine_next_i),
+        .combine_next_q (combine_next_q),
+        .combine_i      (combine_i),
+        .combine_q      (combine_q)
+    );
+
+    // Gradient accumulators, split like the complex sums: the low half takes the low sum
+    // and keeps its carry for the high half, which follows one cycle later.
+    logic [25:0] low_sum_i;
+    logic [25:0] low_sum_q;
+    logic        carry_i;
+    logic        carry_q;
+
+    assign low_sum_i = {1'b0, fft_first_d[11] ? 25'd0 : gradient_low_i} + {1'b0, combine_low_i};
+    assign low_sum_q = {1'b0, fft_first_d[11] ? 25'd0 : gradient_low_q} + {1'b0, combine_low_q};
+
     always_ff @(posedge clk) begin
-        if (dot_at[10]) begin
-            gradient_i <= (fft_first_d[10] ? 46'd0 : gradient_i) + combine_i[45:0];
-            gradient_q <= (fft_first_d[10] ? 46'd0 : gradient_q) + combine_q[45:0];
+        if (dot_at[11]) begin
+            gradient_low_i <= low_sum_i[24:0];
+            gradient_low_q <= low_sum_q[24:0];
+            carry_i <= low_sum_i[25];
+            carry_q <= low_sum_q[25];
+        end
+        if (dot_at[12]) begin
+            gradient_high_i <= (fft_first_d[12] ? 21'd0 : gradient_high_i) + combine_i[45:25] + 21'(carry_i);
+            gradient_high_q <= (fft_first_d[12] ? 21'd0 : gradient_high_q) + combine_q[45:25] + 21'(carry_q);
         end
     end
 
@@ -470,16 +548,16 @@ module adapt_fft_datapath (
         if (rst) begin
             gradient_ready <= 1'b0;
         end else begin
-            gradient_ready <= dot_at[10] && fft_last_d[10];
+            gradient_ready <= dot_at[12] && fft_last_d[12];
         end
     end
 
     // error word: halve, saturate to 30 bits
-    function automatic logic [31:0] error_word(input logic [51:0] value);
-        if (value[51:30] == '0 || value[51:30] == '1) begin
+    function automatic logic [31:0] error_word(input logic [49:0] value);
+        if (value[49:30] == '0 || value[49:30] == '1) begin
             return {{3{value[30]}}, value[29:1]};
         end
-        return value[51] ? 32'hE000_0000 : 32'h1FFF_FFFF;
+        return value[49] ? 32'hE000_0000 : 32'h1FFF_FFFF;
     endfunction
 
     function automatic logic [31:0] basis_word(input logic [15:0] value);
@@ -492,10 +570,10 @@ module adapt_fft_datapath (
     logic        write_error_word;
     logic        write_basis;
 
-    assign write_top = twiddle_at[4] && !fft_bottom_d[4];
-    assign write_bottom = twiddle_at[6] && fft_bottom_d[6];
-    assign write_error_word = error_at[6];
-    assign write_basis = load3_at[10] || scale5_at[6];
+    assign write_top = twiddle_at[5] && !fft_bottom_d[5];
+    assign write_bottom = twiddle_at[7] && fft_bottom_d[7];
+    assign write_error_word = error_at[7];
+    assign write_basis = load3_at[12] || scale5_at[7];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -503,30 +581,32 @@ module adapt_fft_datapath (
             fft_write_b <= 1'b0;
         end else begin
             fft_write_a <= load1_at[2] || write_error_word || write_basis
-                || (write_top && fft_from_b_d[4]) || (write_bottom && fft_from_b_d[6]);
-            fft_write_b <= (write_top && !fft_from_b_d[4]) || (write_bottom && !fft_from_b_d[6]);
+                || (write_top && fft_from_b_d[5]) || (write_bottom && fft_from_b_d[7]);
+            fft_write_b <= (write_top && !fft_from_b_d[5]) || (write_bottom && !fft_from_b_d[7]);
         end
     end
 
+    // The bottom output comes straight from the last adder of the complex sum, so it is
+    // first in the write select.
     always_ff @(posedge clk) begin
-        if (load1_at[2]) begin
+        if (write_bottom) begin
+            fft_write_address <= fft_address_d[7];
+            fft_write_data <= {combine_next_q[48:17], combine_next_i[48:17]};
+        end else if (write_top) begin
+            fft_write_address <= fft_address_d[5];
+            fft_write_data <= {top_q, top_i};
+        end else if (load1_at[2]) begin
             fft_write_address <= capture_sample_d[2];
             fft_write_data <= {basis_word(sample[31:16]), basis_word(sample[15:0])};
         end else if (write_error_word) begin
-            fft_write_address <= capture_sample_d[6];
+            fft_write_address <= capture_sample_d[7];
             fft_write_data <= {error_word(combine_q), error_word(combine_i)};
-        end else if (scale5_at[6]) begin
-            fft_write_address <= capture_sample_d[6];
+        end else if (scale5_at[7]) begin
+            fft_write_address <= capture_sample_d[7];
             fft_write_data <= {basis_word(basis[31:16]), basis_word(basis[15:0])};
-        end else if (load3_at[10]) begin
-            fft_write_address <= capture_sample_d[10];
+        end else if (load3_at[12]) begin
+            fft_write_address <= capture_sample_d[12];
             fft_write_data <= {basis_word(basis[31:16]), basis_word(basis[15:0])};
-        end else if (write_top) begin
-            fft_write_address <= fft_address_d[4];
-            fft_write_data <= {top_q, top_i};
-        end else if (write_bottom) begin
-            fft_write_address <= fft_address_d[6];
-            fft_write_data <= {combine_q[48:17], combine_i[48:17]};
         end
     end
 
@@ -535,13 +615,13 @@ module adapt_fft_datapath (
         if (rst) begin
             error_write <= 1'b0;
         end else begin
-            error_write <= weight_at[9];
+            error_write <= weight_at[11];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (weight_at[9]) begin
-            error_write_address <= fft_address_d[9];
+        if (weight_at[11]) begin
+            error_write_address <= fft_address_d[11];
             error_write_data <= {{14{shifted_q[17]}}, shifted_q, {14{shifted_i[17]}}, shifted_i};
         end
     end

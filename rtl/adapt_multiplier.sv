@@ -1,11 +1,14 @@
-// 32 x 18 signed multiplier in two stages behind the caller's operand registers. The
+// 32 x 18 signed multiplier in three stages behind the caller's operand registers. The
 // radix-4 Booth digits of b select multiples of a, and a carry-save tree reduces the nine
-// rows to two, which are registered; the second stage adds them. Arithmetic is modulo
-// 2^50, which holds every product.
+// rows to two, which are registered and also given out for the complex sums. The last
+// two stages add the rows, low half first. Arithmetic is modulo 2^50, which holds every
+// product.
 module adapt_multiplier (
     input  logic        clk,
     input  logic [31:0] a,
     input  logic [17:0] b,
+    output logic [49:0] sum_q,
+    output logic [49:0] carry_q,
     output logic [49:0] product
 );
 
@@ -86,17 +89,32 @@ module adapt_multiplier (
     assign {level5_carry, level5_sum} = compress(level4_sum, level4_carry, correction);
 
     // stage 1: two rows
-    logic [WIDTH-1:0] sum_q;
-    logic [WIDTH-1:0] carry_q;
-
     always_ff @(posedge clk) begin
         sum_q <= level5_sum;
         carry_q <= level5_carry;
     end
 
-    // stage 2: carry-propagate add
+    // A 50-bit carry-propagate add does not fit one cycle after mapping, so it is split
+    // at bit 25 and the carry is registered between the halves.
+    localparam int LOW = 25;
+
+    logic [LOW:0]         low_q;
+    logic [WIDTH-1:LOW]   high_sum_q;
+    logic [WIDTH-1:LOW]   high_carry_q;
+    logic [WIDTH-LOW-1:0] high;
+
+    // stage 2: low half
     always_ff @(posedge clk) begin
-        product <= sum_q + carry_q;
+        low_q <= {1'b0, sum_q[LOW-1:0]} + {1'b0, carry_q[LOW-1:0]};
+        high_sum_q <= sum_q[WIDTH-1:LOW];
+        high_carry_q <= carry_q[WIDTH-1:LOW];
+    end
+
+    // stage 3: high half
+    assign high = high_sum_q + high_carry_q + (WIDTH-LOW)'(low_q[LOW]);
+
+    always_ff @(posedge clk) begin
+        product <= {high, low_q[LOW-1:0]};
     end
 
 endmodule

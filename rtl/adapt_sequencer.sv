@@ -72,12 +72,12 @@ module adapt_sequencer #(
 
     always_comb begin
         case (pass)
-            PASS_ERROR: last_count = 10'd262;
-            PASS_STAGE: last_count = 10'd262;
+            PASS_ERROR: last_count = 10'd263;
+            PASS_STAGE: last_count = 10'd263;
             PASS_WEIGHT: last_count = 10'd259;
-            PASS_GRADIENT: last_count = 10'd259;
-            PASS_LOAD3: last_count = 10'd266;
-            PASS_LOAD5: last_count = 10'd526;
+            PASS_GRADIENT: last_count = 10'd260;
+            PASS_LOAD3: last_count = 10'd268;
+            PASS_LOAD5: last_count = 10'd529;
             default: last_count = 10'd0;
         endcase
     end
@@ -193,9 +193,9 @@ module adapt_sequencer #(
     assign in_range = count[9:8] == 2'd0;
     assign load_next = pass == PASS_WEIGHT || (pass == PASS_GRADIENT && order == 2'd0 && tap != LAST_TAP);
     assign load_tap = pass == PASS_WEIGHT ? 2'd0 : pass == PASS_GRADIENT ? tap + 2'd1 : tap;
-    assign odd_sample = 9'(count - 10'd9) >> 1;
+    assign odd_sample = 9'(count - 10'd11) >> 1;
     assign square_issue = count[9] == 1'b0 && !count[0];
-    assign scale_issue = count[0] && count >= 10'd9 && count <= 10'd519;
+    assign scale_issue = count[0] && count >= 10'd11 && count <= 10'd521;
 
     always_comb begin
         if (pass == PASS_LOAD5) begin

@@ -232,7 +232,7 @@ def test_zero_weights_leave_shadow():
     assert new == shadow
 
 
-@pytest.mark.parametrize("taps, cycles", [(2, 16568), (3, 23665), (4, 30762)])
+@pytest.mark.parametrize("taps, cycles", [(2, 16636), (3, 23762), (4, 30888)])
 def test_update_cycles(taps, cycles):
     assert adapt.update_cycles(taps) == cycles
     assert cycles <= 18000 + 7000 * (taps - 2)

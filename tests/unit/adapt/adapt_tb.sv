@@ -13,7 +13,9 @@ module adapt_tb;
     localparam int X = 128;
     localparam int FB = 384;
     localparam int WEIGHTS = 640;
-    localparam int UPDATE_WORDS = 896;
+    localparam int ERROR_SPECTRUM = 896;
+    localparam int GRADIENTS = 1408;
+    localparam int UPDATE_WORDS = 1456;
 
     // capture case layout
     localparam int STREAM_SLOTS = 1600;
@@ -253,11 +255,55 @@ module adapt_tb;
     // one update from the SRAM contents, checked against the expected shadow bank
     logic [31:0] case_words [UPDATE_WORDS];
 
+    // The shadow bank keeps only the top of each gradient, so a one-LSB slip deep in the
+    // transforms can pass unseen. The bench therefore also checks every exact gradient
+    // when the engine finishes it, and the weighted error spectrum after each update.
+    logic        check_gradients = 1'b0;
+    int          gradients_seen = 0;
+    logic [45:0] expected_i;
+    logic [45:0] expected_q;
+    int          index;
+
+    always @(posedge clk) begin
+        if (check_gradients && u_adapt.u_datapath.gradient_ready) begin
+            index = int'(u_adapt.gradient_index);
+            expected_i = {case_words[GRADIENTS + 4 * index + 1][13:0], case_words[GRADIENTS + 4 * index]};
+            expected_q = {case_words[GRADIENTS + 4 * index + 3][13:0], case_words[GRADIENTS + 4 * index + 2]};
+            if (u_adapt.u_datapath.gradient_i !== expected_i || u_adapt.u_datapath.gradient_q !== expected_q) begin
+                $display("FAIL gradient %0d: %h %h, expected %h %h", index, u_adapt.u_datapath.gradient_i,
+                         u_adapt.u_datapath.gradient_q, expected_i, expected_q);
+                failures++;
+            end
+            gradients_seen++;
+        end
+    end
+
+    task automatic check_error_spectrum(input string name);
+        logic [63:0] expected;
+        int          wrong;
+        wrong = 0;
+        for (int p = 0; p < 256; p++) begin
+            expected = {case_words[ERROR_SPECTRUM + 2 * p + 1], case_words[ERROR_SPECTRUM + 2 * p]};
+            if (u_adapt.u_ram_err.u_macro.memory[p] !== expected) begin
+                if (wrong == 0) begin
+                    $display("FAIL %s: error spectrum at %0d is %h, expected %h", name, p,
+                             u_adapt.u_ram_err.u_macro.memory[p], expected);
+                end
+                wrong++;
+            end
+        end
+        if (wrong != 0) begin
+            $display("FAIL %s: %0d error spectrum words wrong", name, wrong);
+            failures++;
+        end
+    endtask
+
     task automatic run_update(input string name, input int result);
         longint started;
         longint length;
         logic [31:0] read_data;
         logic        error;
+        gradients_seen = 0;
         @(negedge clk);
         update_start = 1'b1;
         started = cycle;
@@ -293,6 +339,12 @@ module adapt_tb;
         repeat (2) @(negedge clk);
         if (adapt_bus_error || adapt_bus_data !== {16'd0, case_words[WEIGHTS + 9][15:0]}) begin
             $display("FAIL %s: weight read in the first idle cycle %h %b", name, adapt_bus_data, adapt_bus_error);
+            failures++;
+        end
+
+        check_error_spectrum(name);
+        if (gradients_seen != 3 * TAPS) begin
+            $display("FAIL %s: %0d gradients checked, expected %0d", name, gradients_seen, 3 * TAPS);
             failures++;
         end
 
@@ -349,9 +401,11 @@ module adapt_tb;
         step_shift = case_words[1][4:0];
         error_shift = case_words[2][4:0];
         basis_shift = case_words[3][14:0];
+        check_gradients = 1'b1;
         abort_update(name);
         run_update(name, RESULT);
         run_update({name, " again"}, SECOND);
+        check_gradients = 1'b0;
     endtask
 
     initial begin
@@ -369,6 +423,7 @@ module adapt_tb;
         update_case("update_loop.hex");
         update_case("update_stress.hex");
         update_case("update_random.hex");
+        update_case("update_precision.hex");
         if (failures == 0) begin
             $display("BENCH PASS");
         end else begin

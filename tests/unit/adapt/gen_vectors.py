@@ -23,7 +23,9 @@ CYCLES = 88
 X = 128
 FB = 384
 WEIGHTS = 640
-UPDATE_WORDS = 896
+ERROR_SPECTRUM = 896
+GRADIENTS = 1408
+UPDATE_WORDS = 1456
 
 
 def write_hex(name, words, digits=8):
@@ -103,6 +105,24 @@ def random_case(rng):
     return x_ram, fb_ram, weights, settings, shadow
 
 
+def precision_case(rng):
+    """Small samples with shifts of 14, so that the 18-bit spectra keep every bit of the
+    transforms and the gradients show a one-LSB error anywhere in the order-1 path."""
+    x = [(rng.randint(-32, 32), rng.randint(-32, 32)) for _ in range(256)]
+    x_ram = [pack_iq(i, q) for i, q in x]
+    fb_ram = [pack_iq(i + rng.randint(-4, 4), q + rng.randint(-4, 4)) for i, q in x]
+    weights = [rng.getrandbits(32) for _ in range(256)]
+    shadow = [rng.getrandbits(32) & 0x0FFF0FFF for _ in range(12)]
+    settings = (0x00004000, 12, 14, 14 | (14 << 5) | (14 << 10))
+    return x_ram, fb_ram, weights, settings, shadow
+
+
+def two_words(value, bits):
+    """A signed value modulo 2**bits as its low and high 32-bit words."""
+    value &= (1 << bits) - 1
+    return [value & 0xFFFFFFFF, value >> 32]
+
+
 def update_words(case):
     x_ram, fb_ram, weights, settings, shadow = case
     gain, step, error_shift, basis_shift = settings
@@ -118,6 +138,18 @@ def update_words(case):
     words[X:X + 256] = x_ram
     words[FB:FB + 256] = fb_ram
     words[WEIGHTS:WEIGHTS + 256] = weights
+
+    # error SRAM after the update, and the exact gradient of every coefficient at 4o + m
+    weighted = adapt.weighted_error(x_ram, fb_ram, weights, gain, error_shift)
+    for p, (e_i, e_q) in enumerate(weighted):
+        words[ERROR_SPECTRUM + 2 * p] = e_i & 0xFFFFFFFF
+        words[ERROR_SPECTRUM + 2 * p + 1] = e_q & 0xFFFFFFFF
+    for o, order in enumerate(adapt.ORDERS):
+        shift = adapt.basis_shift_field(basis_shift, o)
+        for m in range(4):
+            g_i, g_q = adapt.gradient(x_ram, order, m, weighted, shift)
+            base = GRADIENTS + 4 * (4 * o + m)
+            words[base:base + 4] = two_words(g_i, 46) + two_words(g_q, 46)
     return words
 
 
@@ -157,6 +189,7 @@ def main():
     write_hex("capture_delay.hex", capture_words(rng, 5, 2, 0, 37), 9)
     write_hex("capture_invalid.hex", capture_words(rng, 0, 1, 1, 41, empty_fb=(100,)), 9)
     write_hex("capture_long.hex", capture_words(rng, 1023, 0, 3, 9, empty_x=(5,)), 9)
+    write_hex("update_precision.hex", update_words(precision_case(rng)))
     return 0
 
 
