@@ -16,19 +16,23 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
-.PHONY: all synth floorplan place check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth floorplan global-place place check-floorplan test-check-floorplan clean FORCE \
+	model-test bench early ci signoff own-checks
 .DELETE_ON_ERROR:
 
 all: place
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
+global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 
 # stage inputs
 SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/platform.tcl flow/reset_enable_map.v
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/platform.tcl flow/settings.tcl
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/place.tcl flow/report.tcl flow/platform.tcl flow/settings.tcl \
+GLOBAL_PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/platform.tcl \
+	flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+PLACE_INPUTS := $(BUILD)/3_1_global_place.odb flow/place.tcl flow/report.tcl flow/platform.tcl flow/settings.tcl \
 	constraints/func.sdc constraints/shift.sdc
 
 define stamp
@@ -42,6 +46,9 @@ $(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
 
 $(BUILD)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(OPENROAD) -version)
+
+$(BUILD)/global_place.stamp: $(GLOBAL_PLACE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS),$(OPENROAD) -version)
 
 $(BUILD)/place.stamp: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(OPENROAD) -version)
@@ -58,6 +65,11 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/2_floorplan.time \
 		$(OPENROAD) -no_init -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 	@cat $(BUILD)/reports/floorplan.txt
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/global_place.stamp
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/3_1_global_place.time \
+		$(OPENROAD) -no_init -exit flow/global_place.tcl > $(LOGS)/3_1_global_place.log 2>&1 || { tail -20 $(LOGS)/3_1_global_place.log; exit 1; }
 
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	@mkdir -p $(LOGS)
@@ -76,3 +88,28 @@ test-check-floorplan: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/backend.mk
+
+# model, sign-off of the sources and bench, and the flow through global placement
+model-test:
+	python3 -m pytest -q model/tests
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+
+early: $(BUILD)/3_1_global_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early -j 8
+
+ci: model-test bench early
+	DATABASE=$(BUILD)/3_1_global_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	tests/cases/check_floorplan_moved_pin.sh $(BUILD)/3_1_global_place.odb
+
+# the whole sign-off on the final layout, then the targets it does not measure
+own-checks: $(BUILD)/views.done
+	scripts/own_checks.sh
+
+# Both run even when the first fails, so every miss of a run is listed.
+signoff: $(BUILD)/views.done
+	status=0; signoff run signoff/$(DESIGN).toml -j 12 || status=1; \
+	scripts/own_checks.sh || status=1; exit $$status

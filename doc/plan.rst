@@ -36,7 +36,7 @@ threshold T            UQ1.15        magnitude, 0 to 0x7FFF
 threshold squared      UQ2.30        written by software as T*T
 coefficient I, Q       Q2.14         complex, 16-bit parts
 loop gain g I, Q       Q2.14         complex, 16-bit parts
-FFT word I, Q          Q?.?          32-bit parts, see the adaptation chapter
+FFT word I, Q          Q4.28         32-bit parts, halved per stage
 =====================  ============  ==========================================
 
 Every narrowing rounds half up and saturates. Rounding half up of a value v
@@ -174,3 +174,56 @@ b5          x*p2 per part, rounded by 15 bits, saturated Q1.15      16 + 16
 
 A sample of magnitude 1.0 gives p1 = p2 = 0x8000 and b3 = b5 = x. Saturation
 of p1 and p2 only occurs above magnitude 1.41 and 1.19.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle with every pin on the south edge. The core is
+sized at the first synthesis for 54% utilization, with each plain flop
+counted at the area of its scan twin and the six SRAMs included:
+
+.. code-block:: text
+
+   A_core = (A_cells + A_macros) / 0.54
+   H_core = 0.27 um * round(sqrt(A_core / 2) / 0.27 um),  W_core = 2 * H_core
+
+With two memory taps, synthesis gives 14,652 um2 of standard cells (scan
+flops counted) and 3,160 um2 of SRAMs, so A_core is 33,000 um2 and the core
+is 257.0 by 128.5 um inside a die of 261.36 by 130.68 um. The integration
+notes give the margins and the die formula.
+
+.. code-block:: text
+
+    north +-----------------------------------------------------------------+
+          |          | X  FB | FFT_A FFT_B | ERR  WGT |                     |
+          |  CFR1    |  SRAM row, 42 um tall           |    adaptation      |
+          |          +--------------------------------+    engine          |
+          |  CFR0       pulse store      predistorter      register file    |
+    south +--tx_in--fb_in--clk--tx_out-----------AHB-------------test------+
+
+The SRAMs form one row flush with the north core edge, away from the pins.
+Their pins are all on the west side, so neighbours are mirrored to face a
+shared channel. The streaming path runs from the transmit-in pins in the
+west through the two CFR stages and the predistorter to the transmit-out
+pins, and the register file and bridge sit in the east beside the AHB pins.
+
+Port budgets
+------------
+
+Each port budget is counted from the mean clock arrival at the registers, so
+the clock tree's insertion delay does not eat into it. What remains inside the
+block for a path between the port and its register, at the slow corner:
+
+==========  ==========  ============  ===========  ===============================
+Ports       Period      Outside       Uncertainty  Left inside the block
+==========  ==========  ============  ===========  ===============================
+tx_in       1,000 ps    400 ps        30 ps        570 ps less the register setup
+fb_in       1,000 ps    450 ps        30 ps        520 ps less the register setup
+tx_out      1,000 ps    500 ps        30 ps        470 ps less clock to output
+AHB         5,000 ps    2,500 ps      150 ps       2,350 ps each way
+test        10,000 ps   4,000 ps      30 ps        5,970 ps in ``shift``
+==========  ==========  ============  ===========  ===============================
+
+Every stream port has its register right behind the pin (u_input and
+u_output), so only a pin-to-register wire and one buffer use that time. The
+5% derates apply on top.

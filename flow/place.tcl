@@ -1,4 +1,4 @@
-# Placement: timing-driven global placement, electrical repair, legalization and setup repair
+# Placement after global placement: electrical repair, legalization and setup repair
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/settings.tcl
 
@@ -13,7 +13,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_db $out/2_floorplan.odb
+read_db $out/3_1_global_place.odb
 
 load_timing
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -45,10 +45,6 @@ foreach net $clock_nets {
     $net setDoNotTouch 1
 }
 
-# global placement
-# Density leaves room around the cells for repair buffers, and the SRAM
-# channels keep their share.
-global_placement -timing_driven -density 0.62
 estimate_parasitics -placement
 
 # electrical repair

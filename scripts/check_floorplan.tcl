@@ -15,7 +15,7 @@ proc pass {message} {
 # Whether a net is the scan enable port, straight or through repair buffers.
 proc on_scan_enable {net} {
     global scan_enable_port
-    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 2000} {incr depth} {
         foreach term [$net getBTerms] {
             if {[$term getName] eq $scan_enable_port} {
                 return 1

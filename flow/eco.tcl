@@ -1,0 +1,107 @@
+# ECO on the routed database: the last slew, setup and hold misses, rerouted incrementally
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_timing.tcl
+
+set out $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $threads
+suppress_message STA 1212
+suppress_message STA 1111
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_db $out/6_final.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+load_timing
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# extracted timing before the change
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_tree_sdc
+write_slack_table $reports/6_eco_before.txt "6_eco, extracted parasitics, before the ECO (ps)"
+
+# Each net's pins and their places, to find the nets that the edits touch
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend terms "[$inst getName]/[[$term getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# edits
+# Fill comes out first so that new and resized cells find room. Cells that
+# were already placed are locked around legalization, so only new and resized
+# cells move.
+remove_fillers
+global_route -start_incremental
+set before [net_pins $block]
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
+    }
+}
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100
+foreach inst $placed {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $placed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The wires of every net whose pins changed or moved are removed, so that
+# the incremental global route and the detailed router redo them.
+set after [net_pins $block]
+set touched 0
+dict for {name terms} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# detailed route and fill
+detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement
+global_connect
+
+set violations 0
+if {[file exists $reports/6_eco_drc.rpt]} {
+    set file [open $reports/6_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+set file [open $reports/6_eco.txt w]
+puts $file "6_eco: $touched nets rerouted, detailed route violations $violations"
+close $file
+
+write_db $out/6_final.odb

@@ -1,0 +1,108 @@
+# Routing: global route and repair, a check before detailed routing, antennas, detailed route and fill
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_timing.tcl
+
+set out $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+set_thread_count $threads
+suppress_message STA 1212
+suppress_message STA 1111
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+load_timing
+set_dont_use $dont_use
+
+# Nothing of the block is routed above M7, where the chip's grid runs.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# layer adjustments
+# A first global route of the tree's database at the platform's flat 0.25
+# needed two extra iterations to clear its overflow and then used 37% of M2,
+# 31% of M3, 20% of M4, 9% of M5 and M6 and under 1% of M7. The crowding
+# sits on the layers that the detailed router also needs for pin access, so
+# M2 and M3 are held back harder and the nearly empty upper layers are
+# opened up to take the longer nets.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+
+# global route
+# It stops with an error where congestion remains, and leaves the map in the reports.
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_tree_sdc
+write_slack_table $reports/5_global_route_before_repair.txt "5_route, global route parasitics, before repair (ps)"
+
+# repair on global route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+read_tree_sdc
+
+write_slack_table $reports/5_global_route.txt "5_route, global route parasitics, after repair (ps)"
+write_clock_summary $reports/5_global_route_clocks.txt "5_route, clock arrival at the registers on global route parasitics (ps)"
+foreach mode {func shift} {
+    report_checks -path_delay max -scenes ${mode}_slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+        > $reports/5_global_route_${mode}_setup.txt
+    report_checks -path_delay min -scenes ${mode}_fast -group_path_count 10 -digits 1 \
+        > $reports/5_global_route_${mode}_hold.txt
+}
+write_db $out/5_1_global_route.odb
+
+# check before detailed routing
+# Detailed routing takes about an hour here, so it starts only when global
+# routing left no overflow (checked above) and timing is nearly met. Setup
+# usually gains 20 ps or more from here to the extracted layout.
+set setup_floor -25.0
+set hold_floor -5.0
+set setup [tcl::mathfunc::min [sta::worst_slack -scene func_slow -max] [sta::worst_slack -scene shift_slow -max]]
+set hold [tcl::mathfunc::min [sta::worst_slack -scene func_fast -min] [sta::worst_slack -scene shift_fast -min] \
+    [sta::worst_slack -scene func_slow -min] [sta::worst_slack -scene shift_slow -min]]
+if {$setup < $setup_floor || $hold < $hold_floor} {
+    error [format "timing at global route is off (setup %.1f ps, hold %.1f ps): read the paths in %s before detailed routing" \
+        $setup $hold $reports]
+}
+
+# antennas
+# ASAP7's technology LEF has no antenna rules, so this should find nothing.
+check_antennas -report_file $reports/5_antennas_global_route.txt
+repair_antennas -iterations 3
+
+# detailed route
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $reports/5_antennas.txt
+
+# fill
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement
+global_connect
+
+set violations 0
+if {[file exists $reports/5_route_drc.rpt]} {
+    set file [open $reports/5_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+set file [open $reports/5_route.txt w]
+puts $file "5_route: detailed route violations $violations"
+close $file
+
+write_db $out/5_route.odb
