@@ -223,6 +223,13 @@ module kolwezi_dpd_tb;
     longint      follow_due [$];
     longint      follow_slot [$];
 
+    // follow mode: whether each output equalled its input (1 changed, 2 equal), and the
+    // slots that must leave unchanged
+    bit          follow_compare = 1'b0;
+    logic [1:0]  follow_exact [0:STIM_MAX-1];
+    longint      exact_first = -1;
+    longint      exact_last = -1;
+
     // feedback from the amplifier model: due cycle and word
     longint      pa_due [$];
     logic [31:0] pa_word [$];
@@ -421,6 +428,7 @@ module kolwezi_dpd_tb;
         longint when;
         longint latency;
         longint slot;
+        logic [31:0] source_word;
 
         if (checking && follow_mode) begin
             due = 1'b0;
@@ -443,6 +451,14 @@ module kolwezi_dpd_tb;
                     outputs_seen++;
                     if (feedback_from_pa) begin
                         amplifier_sample(tx_out_tdata, slot);
+                    end
+                    if (follow_compare) begin
+                        source_word = stimulus[int'(slot % longint'(stimulus_count))][63:32];
+                        follow_exact[int'(slot % STIM_MAX)] = (tx_out_tdata === source_word) ? 2'd2 : 2'd1;
+                        if (slot >= exact_first && slot <= exact_last && tx_out_tdata !== source_word) begin
+                            output_error($sformatf("tx_out_tdata %08h for stream slot %0d, expected it unchanged (%08h)",
+                                                   tx_out_tdata, slot, source_word));
+                        end
                     end
                 end
             end else begin
@@ -733,6 +749,7 @@ module kolwezi_dpd_tb;
     logic [31:0] sequence_read [0:SEQUENCE_MAX-1];
     int          sequence_result [0:SEQUENCE_MAX-1];
     int          sequence_cycles [0:SEQUENCE_MAX-1];
+    longint      sequence_start = 0;
 
     task automatic ahb_sequence(input int count);
         int address_index;
@@ -747,6 +764,7 @@ module kolwezi_dpd_tb;
         data_index = -1;
         waited = 0;
         @(negedge hclk);
+        sequence_start = cycle;
         while (address_index < count || data_index >= 0) begin
             if (address_index < count) begin
                 hsel = 1'b1;
@@ -1841,9 +1859,167 @@ module kolwezi_dpd_tb;
         stream_finish();
     endtask
 
+    // Bypass of stage 0 switched on and off again by two back-to-back CONTROL writes whose first
+    // address phase is driven at a falling hclk edge in cycle start_at.
+    task automatic bypass_pulse(input longint start_at, input logic [31:0] base);
+        while (cycle + 5 < start_at) begin
+            @(negedge hclk);
+        end
+        if (cycle + 5 != start_at) begin
+            fail($sformatf("lock: no falling hclk edge in cycle %0d", start_at));
+        end
+        sequence_write[0] = 1'b1;
+        sequence_address[0] = ADDR_CONTROL;
+        sequence_data[0] = base | CONTROL_CFR0_BYPASS;
+        sequence_write[1] = 1'b1;
+        sequence_address[1] = ADDR_CONTROL;
+        sequence_data[1] = base;
+        ahb_sequence(2);
+        if (sequence_start != start_at || sequence_result[0] != AHB_OKAY || sequence_result[1] != AHB_OKAY) begin
+            fail($sformatf("lock: bypass writes started in cycle %0d, responses %0d %0d", sequence_start,
+                           sequence_result[0], sequence_result[1]));
+        end
+    endtask
+
+    // A new lock on phase 1 cuts the slot in progress to one cycle, and the bypass of stage 0 must
+    // rise exactly between that empty slot and the sample that locked: bypass is read in cycle 1
+    // of each slot and travels with the sample, so the sample must leave unchanged in both parts.
+    // The cycle in which the write takes effect is measured first, from four trials whose write
+    // starts on each phase of the slot, as the first unchanged sample of a stream that stage 0
+    // changes everywhere.
+    task automatic run_lock();
+        logic [31:0] base;
+        logic [79:0] template [0:63];
+        longint starts [0:3];
+        longint rise_low;
+        longint rise_high;
+        longint fall_low;
+        longint fall_high;
+        longint first_trial;
+        longint spacing;
+        longint at;
+        longint lock_cycle;
+        longint lock_slot;
+        int rise;
+        int fall;
+
+        load_case("lock");
+        check_taps("lock");
+        apply_setup();
+        base = CONTROL_CFR1_BYPASS | CONTROL_DPD_BYPASS;
+        first_trial = longint'(info[8]);
+        spacing = longint'(info[9]);
+        follow_latency = int'(info[INFO_LATENCY]);
+        follow_due.delete();
+        follow_slot.delete();
+        for (int i = 0; i < STIM_MAX; i++) begin
+            follow_exact[i] = 2'd0;
+        end
+        exact_first = -1;
+        exact_last = -1;
+        follow_mode = 1'b1;
+        follow_compare = 1'b1;
+        stream_start(int'(info[INFO_LEAD]));
+
+        // calibration
+        for (int trial = 0; trial < 4; trial++) begin
+            wait_slot(int'(first_trial + spacing * trial));
+            @(negedge hclk);
+            at = cycle + 5;
+            while ((at - stream_origin) % 4 != trial) begin
+                at += 5;
+            end
+            starts[trial] = at;
+            bypass_pulse(at, base);
+        end
+        wait_slot(int'(first_trial + 4 * spacing + (follow_latency + 3) / 4 + 2));
+        rise_low = -1000;
+        rise_high = 1000;
+        fall_low = -1000;
+        fall_high = 1000;
+        for (int trial = 0; trial < 4; trial++) begin
+            rise = -1;
+            fall = -1;
+            for (int slot = int'(first_trial + spacing * trial) - 4; slot < int'(first_trial + spacing * (trial + 1)) - 8; slot++) begin
+                if (follow_exact[slot] == 2'd0) begin
+                    fail($sformatf("lock: no output for stream slot %0d", slot));
+                end else if (rise < 0 && follow_exact[slot] == 2'd2) begin
+                    rise = slot;
+                end else if (rise >= 0 && fall < 0 && follow_exact[slot] == 2'd1) begin
+                    fall = slot;
+                end else if (fall >= 0 && follow_exact[slot] == 2'd2) begin
+                    fail($sformatf("lock: trial %0d, stream slot %0d unchanged after the bypass ended in slot %0d", trial,
+                                   slot, fall));
+                end
+            end
+            if (rise < 0 || fall < 0) begin
+                fail($sformatf("lock: trial %0d shows no bypass (slots %0d to %0d)", trial, rise, fall));
+            end else begin
+                // the write took effect after the read of slot rise - 1 and by that of slot rise
+                rise_low = (stream_origin + 4 * longint'(rise - 1) - starts[trial] + 1 > rise_low) ?
+                           stream_origin + 4 * longint'(rise - 1) - starts[trial] + 1 : rise_low;
+                rise_high = (stream_origin + 4 * longint'(rise) - starts[trial] < rise_high) ?
+                            stream_origin + 4 * longint'(rise) - starts[trial] : rise_high;
+                fall_low = (stream_origin + 4 * longint'(fall - 1) - starts[trial] + 1 > fall_low) ?
+                           stream_origin + 4 * longint'(fall - 1) - starts[trial] + 1 : fall_low;
+                fall_high = (stream_origin + 4 * longint'(fall) - starts[trial] < fall_high) ?
+                            stream_origin + 4 * longint'(fall) - starts[trial] : fall_high;
+            end
+        end
+        $display("lock: bypass writes take effect %0d to %0d and %0d to %0d cycles after their start", rise_low,
+                 rise_high, fall_low, fall_high);
+        if (rise_low != rise_high || fall_low != fall_high) begin
+            fail("lock: the trials do not agree on one cycle for each write");
+        end
+
+        // After 60 empty slots the lock is released. Put the locking sample on phase 1 in the
+        // cycle that makes the bypass rise between it and the one-cycle slot before it.
+        @(negedge hclk);
+        at = cycle + 5;
+        while (at + rise_low < stream_origin + 4 * longint'(info[10]) || (at + rise_low - stream_origin) % 4 != 1) begin
+            at += 5;
+        end
+        lock_cycle = at + rise_low;
+        lock_slot = (lock_cycle - stream_origin) / 4;
+        if (lock_slot < longint'(info[10]) || lock_slot + longint'(info[14]) > longint'(stimulus_count)) begin
+            fail($sformatf("lock: no room for the template from stream slot %0d", lock_slot));
+        end
+        for (int i = 0; i < int'(info[14]); i++) begin
+            template[i] = stimulus[int'(info[11]) + i];
+            template[i][64] = 1'b1;
+        end
+        for (int i = int'(info[10]); i < int'(info[11]) + int'(info[14]); i++) begin
+            stimulus[i][65:64] = 2'b00;
+        end
+        for (int i = 0; i < int'(info[14]); i++) begin
+            stimulus[int'(lock_slot) + i] = template[i];
+        end
+        exact_first = lock_slot;
+        exact_last = lock_slot + (fall_low - rise_low - 1) / 4;
+        $display("lock: sample of stream slot %0d locks on phase 1 in cycle %0d, slots %0d to %0d must leave unchanged",
+                 lock_slot, lock_cycle - stream_origin, exact_first, exact_last);
+        bypass_pulse(at, base);
+
+        wait_slot(int'(info[11]) + int'(info[14]));
+        stream_running = 1'b0;
+        while (follow_due.size() > 0) begin
+            @(negedge clk);
+        end
+        if (follow_exact[int'(lock_slot)] != 2'd2) begin
+            fail($sformatf("lock: the locking sample of slot %0d left changed or not at all", lock_slot));
+        end
+        follow_mode = 1'b0;
+        follow_compare = 1'b0;
+        exact_first = -1;
+        exact_last = -1;
+        expected_count = 0;
+        expected_index = 0;
+    endtask
+
     task automatic run_phase();
         read_config();
         run_stream_case("phase");
+        run_lock();
     endtask
 
     task automatic run_peaks();
@@ -2079,6 +2255,34 @@ module kolwezi_dpd_tb;
         wait_status(STATUS_SWAP_DONE, 1'b1, 2000, "swap", status);
         check_bank(ADDR_ACTIVE, 1 + 48, "active after the swap");
         check_final_reads("update");
+
+        // constant x and feedback: the DC bin of the weighted error lands exactly on 2^17
+        // before saturation and must read back as the largest code, not the smallest
+        for (int i = 0; i < 256; i++) begin
+            reg_write(ADDR_CAPTURE_X + 12'(4 * i), info[16]);
+            reg_write(ADDR_CAPTURE_FB + 12'(4 * i), info[17]);
+        end
+        reg_write(ADDR_WEIGHT, info[18]);
+        reg_write(ADDR_LOOP_GAIN, info[19]);
+        reg_write(ADDR_STEP_SHIFT, info[20]);
+        reg_write(ADDR_ERROR_SHIFT, info[21]);
+        reg_write(ADDR_BASIS_SHIFT, info[22]);
+        clear_status();
+        reg_write(ADDR_COMMAND, COMMAND_UPDATE);
+        wait_status(STATUS_UPDATE_DONE, 1'b1, 40000, "update at the saturation point", status);
+        check_bank(ADDR_SHADOW, 1 + 60, "shadow after the update at the saturation point");
+
+        // full-scale captures and a loop gain near 2 + 2j: error, basis and step saturate both ways
+        write_window(ADDR_CAPTURE_X, "update_capture_x_full");
+        write_window(ADDR_CAPTURE_FB, "update_capture_fb_full");
+        reg_write(ADDR_LOOP_GAIN, info[23]);
+        reg_write(ADDR_STEP_SHIFT, info[24]);
+        reg_write(ADDR_ERROR_SHIFT, info[25]);
+        reg_write(ADDR_BASIS_SHIFT, info[26]);
+        clear_status();
+        reg_write(ADDR_COMMAND, COMMAND_UPDATE);
+        wait_status(STATUS_UPDATE_DONE, 1'b1, 40000, "full-scale update", status);
+        check_bank(ADDR_SHADOW, 1 + 72, "shadow after the full-scale update");
     endtask
 
     // ------------------------------------------------------------------

@@ -13,7 +13,7 @@ import pytest
 from model import adapt, cfr, dpd, stream
 from model import gen_vectors as gen
 from model import kolwezi as top
-from model.fixed import unpack_iq
+from model.fixed import pack_iq, unpack_iq
 
 ROOT = Path(__file__).resolve().parents[2]
 
@@ -102,6 +102,38 @@ def test_bypass_keeps_the_latency_and_passes_the_samples():
     assert [(c, s) for c, s, _ in bypassed.outputs] == [(c, s) for c, s, _ in active.outputs]
     assert [d for _, _, d in active.outputs] != words
     assert sum(bypassed.peak_counts) == 0 and sum(active.peak_counts) > 0
+
+
+def test_bypass_rising_between_a_cut_slot_and_the_sample_that_locks():
+    """A lock on phase 1 cuts the empty slot before it to one cycle. A bypass that the locking
+    sample is the first to see passes it and the next samples unchanged in both parts, and the
+    peaks after the bypass has fallen still cancel."""
+    settings = gen.lock_settings()
+    words = gen.band_limited(80, 0.05, 9)
+    after = list(words[40:80])
+    for n in (10, 12, 14):
+        after[n] = gen.word_of(0.9 * cmath.exp(1.1j * n))
+    slots = valid_stream(words[:40], 0) + gap(60) + valid_stream(after, 1)
+    lock = 4 * 100 + 1
+    events = [top.Event(lock + 2, "cfr0", ("bypass", True)), top.Event(lock + 2 + 4 * 9, "cfr0", ("bypass", False))]
+    result = top.Chain(settings).run(slots, events)
+    cut = [slot for slot in result.x0 if slot.start == lock]
+    assert len(cut) == 1 and cut[0].length == 1 and not cut[0].valid
+    out = {source: data for _, source, data in result.outputs}
+    assert all(out[n] == slots[n].tx_data for n in range(100, 109))
+    assert any(out[n] != slots[n].tx_data for n in range(109, 120))
+    assert latencies(result, slots) == {top.latency()}
+
+
+def test_weighted_error_saturates_on_its_rounding_point():
+    """E * w * 2^es of (2^18 - 1) * 2^28 rounds to 2^17, one above the largest 18-bit code."""
+    x = [pack_iq(4096, 0)] * adapt.SAMPLES
+    fb = [pack_iq(4096 + 1387, 0)] * adapt.SAMPLES
+    weights = [0] * adapt.SAMPLES
+    weights[0] = 189
+    assert adapt.weighted_error(x, fb, weights, 0x4000, 15)[0] == (2 ** 17 - 1, 0)
+    weights[0] = 188
+    assert adapt.weighted_error(x, fb, weights, 0x4000, 15)[0] == ((1387 * 188 + 1) // 2, 0)
 
 
 def test_swap_switches_once_between_two_whole_banks():
