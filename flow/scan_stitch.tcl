@@ -256,7 +256,16 @@ foreach chain_order $chains {
 # not. A flop whose QN had no net gets one.
 set records {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set previous [scan_port_net $block "scan_in\[$chain\]"]
+    # scan_in reaches the chain head through an AND with scan_en, so the port
+    # has no timing path in functional mode, where the tester holds it.
+    set head_gate [odb::dbInst_create $block $scan_out_gate_master "scan_in_gate_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_gated_$chain"]
+    [$head_gate findITerm A] connect [scan_port_net $block "scan_in\[$chain\]"]
+    [$head_gate findITerm B] connect $scan_enable
+    [$head_gate findITerm Y] connect $previous
+    lassign [scan_center [lindex $chains $chain 0]] x y
+    $head_gate setLocation $x $y
+    $head_gate setPlacementStatus PLACED
     set parity 0
     set lines {}
     set position 0
