@@ -11,7 +11,7 @@ testbench (``+test=NAME``) and of the sign-off groups.
 Item Failing case                                Severity Fix                                           Covered by
 ==== =========================================== ======== ============================================= ==========================================
 R1   A peak needs 25 to 28 cycles of arithmetic  high     Scaler runs on every sample above threshold,  ``workload`` latency figure (goal
-     after the look-ahead, so a 78-cycle stage            table-only 1/|x|, fully pipelined. Stage      bench_latency_cycles) on RTL and on the
+     after the look-ahead, so a 78-cycle stage            table-only 1/abs(x), pipelined. Stage           bench_latency_cycles) on RTL and on the
      gives 198 to 212 cycles in all.                      budgeted at 84 cycles from a written          routed netlist, and the CFR schedule
                                                           schedule, total planned at 194.               table.
 R2   Update with two taps comes to about 19,100  high     DIF FFT with the dot product in the last      ``workload`` and ``update`` runs,

@@ -310,7 +310,7 @@ request is performed whole.
 +----------------------------------+----------------------------------------------------+
 | pulse tap or threshold write     | the register is written at once. Which sample      |
 | while pulses are in flight       | first uses the new value is given in the           |
-|                                  | :doc:`cfr` chapter.                                |
+|                                  | CFR chapter.                                       |
 +----------------------------------+----------------------------------------------------+
 | STATUS write 1 to clear in the   | the bit stays set                                  |
 | cycle an event sets the same bit |                                                    |

@@ -161,16 +161,16 @@ The predistorter and the adaptation engine form the same basis values from a
 sample x = I + jQ (Q1.15), so a gradient from the engine matches the product
 that the predistorter applies.
 
-==========  ===========================================  =========  ============
-Value       Computation                                  Format     Width
-==========  ===========================================  =========  ============
-p           I*I + Q*Q, exact                             UQ2.30     32 unsigned
-p1          p rounded by 15 bits, saturated unsigned     UQ1.15     16 unsigned
-p2          p1*p1 rounded by 15 bits, saturated          UQ1.15     16 unsigned
-b1          x                                            Q1.15      16 + 16
-b3          x*p1 per part, rounded by 15 bits, saturated Q1.15      16 + 16
-b5          x*p2 per part, rounded by 15 bits, saturated Q1.15      16 + 16
-==========  ===========================================  =========  ============
+==========  =============================================  =========  ============
+Value       Computation                                    Format     Width
+==========  =============================================  =========  ============
+p           I*I + Q*Q, exact                               UQ2.30     32 unsigned
+p1          p rounded by 15 bits, saturated unsigned       UQ1.15     16 unsigned
+p2          p1*p1 rounded by 15 bits, saturated            UQ1.15     16 unsigned
+b1          x                                              Q1.15      16 + 16
+b3          x*p1 per part, rounded by 15 bits, saturated   Q1.15      16 + 16
+b5          x*p2 per part, rounded by 15 bits, saturated   Q1.15      16 + 16
+==========  =============================================  =========  ============
 
 A sample of magnitude 1.0 gives p1 = p2 = 0x8000 and b3 = b5 = x. Saturation
 of p1 and p2 only occurs above magnitude 1.41 and 1.19.

@@ -5,8 +5,9 @@ Every run of the flow that decided something, in order. Slack is at the slow
 corner in the functional mode unless stated, and hold before the clock tree
 is with ideal clocks. A record of each run is beside this table.
 
-=====  =========  ============  ==========  =========  ========  =========  ========  =====  =======  ===========  ===========
-Run    Commit     Stage         WNS (ps)    TNS (ps)   Hold      Overflow   DRC       Cells  Util     Area (um2)   Record
-=====  =========  ============  ==========  =========  ========  =========  ========  =====  =======  ===========  ===========
-01     fceb3ff    placement     +0.5        0          -15.6 FF  not run    not run   99,238 53.8%    14,313.8     01_first_placement
-=====  =========  ============  ==========  =========  ========  =========  ========  =====  =======  ===========  ===========
+===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
+Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
+===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
+01   fceb3ff  placement  +0.5      0         -15.6 FF   not run   not run  99,238   53.8%  14,313.8    01_first_placement
+02   301c2a9  placement  +7.6      0         -11.8 FF   not run   not run  100,489  54.5%  14,849.3    02_stitched_placement
+===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
