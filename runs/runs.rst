@@ -11,4 +11,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 01   fceb3ff  placement  +0.5      0         -15.6 FF   not run   not run  99,238   53.8%  14,313.8    01_first_placement
 02   301c2a9  placement  +7.6      0         -11.8 FF   not run   not run  100,489  54.5%  14,849.3    02_stitched_placement
 03   c516a0e  placement  +7.6      0         -11.8 FF   not run   not run  100,510  54.5%  14,852.0    03_gated_scan_in
+04   0fc4a33  CTS        +0.1      0         +5.6 FF    not run   not run  113,979  58.5%  16,167.6    04_clock_tree
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
