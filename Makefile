@@ -110,6 +110,8 @@ own-checks: $(BUILD)/views.done
 	scripts/own_checks.sh
 
 # Both run even when the first fails, so every miss of a run is listed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/views.done
-	status=0; signoff run signoff/$(DESIGN).toml -j 12 || status=1; \
+	status=0; signoff run signoff/$(DESIGN).toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	scripts/own_checks.sh || status=1; exit $$status
