@@ -20,6 +20,7 @@ SRAM macros. The unit chapters give the arithmetic and the cycle schedules:
    interface
    integration
    design_review
+   verification
 
 Number formats
 --------------

@@ -1,0 +1,67 @@
+Verification
+============
+
+What the testbench, the reference model and the project's own checks cover,
+and what they leave out. Figures name the sign-off run that measured them.
+
+Reference model and vectors
+---------------------------
+
+``model/kolwezi.py`` is the bit-exact model of the specification. Its own
+tests (``python3 -m pytest model/tests``, 99 tests) hold it to the number
+formats, rounding and saturation points of the specification.
+``model/gen_vectors.py`` writes every run's stimulus, register actions and
+expected output into ``tests/cases/``; each file there says that it is
+generated.
+
+Top-level testbench
+-------------------
+
+``tb/kolwezi_dpd_tb.sv`` checks every output sample and every register read
+against the model's files, with a watchdog in each run. Its twelve runs
+(``+test=NAME``) are listed in ``design.json``: ``workload`` (the sustained
+stream that prints the four figures the goals read), ``reset_core``,
+``reset_ahb``, ``reset_both``, ``registers``, ``windows``, ``phase``,
+``peaks``, ``bypass``, ``converge``, ``conflicts`` and ``update``. The
+design-review table names the run that covers each finding.
+
+Sign-off's function groups on the RTL of commit ``c516a0e`` (``signoff run
+--only lock,design,bench,mutants`` and ``--only coverage,size``):
+
+===========  ======  ====================================================
+Check        Result  Figure
+===========  ======  ====================================================
+bench        PASS    16 of 16 items; latency 181, throughput 250 Msps,
+                     update 16,640 cycles, memory taps 2
+coverage     PASS    99.8% of lines, 99.7% of branches
+mutants      PASS    all modules 30 of 30 caught; control logic 18 of 20
+                     (90%, bar 70%)
+===========  ======  ====================================================
+
+Surviving mutants
+-----------------
+
+Two control-logic mutants of sign-off's default draw survive:
+
+* 91, ``rtl/cfr_subtractor.sv`` line 25: ``u_cfr1.u_subtractor.output_strobe_low``
+  stuck at 1.
+* 106, ``rtl/input_stage.sv`` line 86: ``u_input.slot_start`` stuck at 1 as
+  the condition that loads ``u_input.x_data``.
+
+A differential simulation of each mutant against the original design, over
+random streams with cut and shortened slots, showed no difference at any
+port. That bench was a one-off probe and is not committed, and a simulation
+is no proof: both stay listed here as mutants that the testbench does not
+catch. Neither the design nor the draw was changed for them.
+
+Weaknesses
+----------
+
+* The scan enable reaches its 13,900 loads through a long chain of repair
+  buffers rather than a designed tree; shift timing still has 1.6 ns to
+  spare at 100 MHz.
+* The clock-tree stage's branch balancing did not converge: its last passes
+  each padded eight buffers again (record of run 04 in ``runs/``).
+* The crossings of the S1 and S2 review cases are races that zero-delay
+  simulation cannot show; the runs check the behaviour of the fixed
+  structure, and sign-off's ``crossings`` group checks the structure.
