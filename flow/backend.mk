@@ -15,6 +15,7 @@ views: $(BUILD)/views.done
 BACKEND_COMMON := flow/backend_timing.tcl flow/platform.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/duplicate.tcl $(BACKEND_COMMON)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
+FILL_INPUTS := $(BUILD)/5_2_detail_route.odb flow/fill.tcl flow/platform.tcl flow/settings.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(BACKEND_COMMON)
 ECO_INPUTS := $(BUILD)/final.stamp flow/eco.tcl flow/final.tcl $(BACKEND_COMMON)
 VIEWS_INPUTS := $(BUILD)/eco.stamp flow/views.tcl flow/platform.tcl flow/settings.tcl constraints/func.sdc
@@ -24,6 +25,9 @@ $(BUILD)/cts.stamp: $(CTS_INPUTS) FORCE
 
 $(BUILD)/route.stamp: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(OPENROAD) -version)
+
+$(BUILD)/fill.stamp: $(FILL_INPUTS) FORCE
+	$(call stamp,$(FILL_INPUTS),$(OPENROAD) -version)
 
 $(BUILD)/final.stamp: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(OPENROAD) -version; klayout -v)
@@ -43,11 +47,17 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 
 # Detailed routing starts only when global routing left no overflow and
 # timing is nearly met; otherwise the stage stops with 5_1_global_route.odb.
-$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+$(BUILD)/5_2_detail_route.odb: $(BUILD)/route.stamp
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/5_route.time \
 		$(OPENROAD) -no_init -exit flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
-	@cat $(BUILD)/reports/5_global_route.txt $(BUILD)/reports/5_route.txt
+	@cat $(BUILD)/reports/5_global_route.txt
+
+$(BUILD)/5_route.odb: $(BUILD)/fill.stamp
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/5_fill.time \
+		$(OPENROAD) -no_init -exit flow/fill.tcl > $(LOGS)/5_fill.log 2>&1 || { tail -20 $(LOGS)/5_fill.log; exit 1; }
+	@cat $(BUILD)/reports/5_route.txt
 
 $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 	@mkdir -p $(LOGS)

@@ -90,7 +90,8 @@ global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.
 
 # detailed route and fill
 detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fillers of every threshold flavour, as in flow/fill.tcl
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement
 global_connect
 

@@ -90,19 +90,9 @@ repair_antennas -iterations 3
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/5_antennas.txt
 
-# fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement
-global_connect
-
-set violations 0
-if {[file exists $reports/5_route_drc.rpt]} {
-    set file [open $reports/5_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
-set file [open $reports/5_route.txt w]
-puts $file "5_route: detailed route violations $violations"
+# The routed database is saved before fill, which is a stage of its own
+# (flow/fill.tcl): a fill failure then costs minutes, not the routing.
+set file [open $reports/5_2_detail_route.txt w]
+puts $file "5_2_detail_route: written before fill"
 close $file
-
-write_db $out/5_route.odb
+write_db $out/5_2_detail_route.odb

@@ -4,6 +4,8 @@ Runs
 Every run of the flow that decided something, in order. Slack is at the slow
 corner in the functional mode unless stated, and hold before the clock tree
 is with ideal clocks. A record of each run is beside this table.
+(*) Run 05 routed clean but stopped at fill, before saving; its slack is at
+global route after repair.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -12,4 +14,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 02   301c2a9  placement  +7.6      0         -11.8 FF   not run   not run  100,489  54.5%  14,849.3    02_stitched_placement
 03   c516a0e  placement  +7.6      0         -11.8 FF   not run   not run  100,510  54.5%  14,852.0    03_gated_scan_in
 04   0fc4a33  CTS        +0.1      0         +5.6 FF    not run   not run  113,979  58.5%  16,167.6    04_clock_tree
+05   0fc4a33  route (*)  +0.1      0         +10.0 FF   0         0 (drt)  114,250  58.6%  16,188.4    05_first_route
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
