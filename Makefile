@@ -60,6 +60,10 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 		$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_units.txt $(BUILD)/reports/synth_vt.txt
 
+# written by the same synthesis run, with the RTL's bus ports
+$(BUILD)/1_synth_ports.v: $(BUILD)/1_synth.v
+	@test -f $@
+
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/2_floorplan.time \
@@ -112,6 +116,6 @@ own-checks: $(BUILD)/views.done
 # Both run even when the first fails, so every miss of a run is listed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/views.done
+signoff: $(BUILD)/views.done $(BUILD)/1_synth_ports.v
 	status=0; signoff run signoff/$(DESIGN).toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	scripts/own_checks.sh || status=1; exit $$status

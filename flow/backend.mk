@@ -16,8 +16,8 @@ BACKEND_COMMON := flow/backend_timing.tcl flow/platform.tcl flow/settings.tcl co
 CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/duplicate.tcl $(BACKEND_COMMON)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
 FILL_INPUTS := $(BUILD)/5_2_detail_route.odb flow/fill.tcl flow/platform.tcl flow/settings.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb flow/final.tcl $(BACKEND_COMMON)
-ECO_INPUTS := $(BUILD)/final.stamp flow/eco.tcl flow/final.tcl $(BACKEND_COMMON)
+FINAL_INPUTS := $(BUILD)/5_route.odb flow/names.tcl flow/final.tcl $(BACKEND_COMMON)
+ECO_INPUTS := $(BUILD)/final.stamp flow/eco.tcl flow/names.tcl flow/final.tcl $(BACKEND_COMMON)
 VIEWS_INPUTS := $(BUILD)/eco.stamp flow/views.tcl flow/platform.tcl flow/settings.tcl constraints/func.sdc
 
 $(BUILD)/cts.stamp: $(CTS_INPUTS) FORCE
@@ -61,6 +61,8 @@ $(BUILD)/5_route.odb: $(BUILD)/fill.stamp
 
 $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 	@mkdir -p $(LOGS)
+	BUILD_DIR=$(BUILD) NAMES_INPUT=5_route.odb NAMES_OUTPUT=6_named.odb \
+		$(OPENROAD) -no_init -exit flow/names.tcl > $(LOGS)/6_names.log 2>&1 || { tail -20 $(LOGS)/6_names.log; exit 1; }
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/6_final.time \
 		$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
 	@cat $(BUILD)/reports/6_final.txt
@@ -70,7 +72,9 @@ $(BUILD)/eco.done: $(BUILD)/eco.stamp $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/6_eco.time \
 		$(OPENROAD) -no_init -exit flow/eco.tcl > $(LOGS)/6_eco.log 2>&1 || { tail -20 $(LOGS)/6_eco.log; exit 1; }
-	BUILD_DIR=$(BUILD) FINAL_INPUT=6_final.odb $(TIME) -o $(LOGS)/6_final_eco.time \
+	BUILD_DIR=$(BUILD) NAMES_INPUT=6_final.odb NAMES_OUTPUT=6_named.odb \
+		$(OPENROAD) -no_init -exit flow/names.tcl > $(LOGS)/6_names_eco.log 2>&1 || { tail -20 $(LOGS)/6_names_eco.log; exit 1; }
+	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/6_final_eco.time \
 		$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final_eco.log 2>&1 || { tail -20 $(LOGS)/6_final_eco.log; exit 1; }
 	@cat $(BUILD)/reports/6_eco.txt $(BUILD)/reports/6_final.txt
 	@touch $@

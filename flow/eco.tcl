@@ -88,8 +88,21 @@ dict for {name terms} $after {
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# detailed route and fill
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+# detailed route, antennas and fill
+# With no net touched the routing stands as it was, and the detailed router,
+# which would still take about twenty minutes over the whole block, is not run.
+file delete -force $reports/6_eco_drc.rpt
+set antenna_rounds 0
+if {$touched > 0} {
+    detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+    # Rerouted long nets can break the antenna rules again.
+    while {[check_antennas] > 0 && $antenna_rounds < 3} {
+        incr antenna_rounds
+        repair_antennas
+        detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+    }
+}
+set antenna_nets [check_antennas]
 # fillers of every threshold flavour, as in flow/fill.tcl
 filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement
@@ -102,7 +115,7 @@ if {[file exists $reports/6_eco_drc.rpt]} {
     close $file
 }
 set file [open $reports/6_eco.txt w]
-puts $file "6_eco: $touched nets rerouted, detailed route violations $violations"
+puts $file "6_eco: $touched nets rerouted, detailed route violations $violations, antenna repair rounds $antenna_rounds, nets over the antenna rule $antenna_nets"
 close $file
 
 write_db $out/6_final.odb

@@ -14,30 +14,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-# After an ECO the final database is its own input.
-set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_route.odb"}]
-read_db $out/$input
+# flow/names.tcl has renamed ports and nets in the input (6_named.odb).
+read_db $out/6_named.odb
 set ::clock_tree_built 1
 load_timing
-
-# names
-# A net that shares its name with an instance makes a Verilog netlist that
-# no simulator reads: the clock tree's pad buffers and their nets were both
-# named clock_padN by insert_buffer. Such nets are renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        set new ${name}_net
-        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-            append new _
-        }
-        $net rename $new
-        incr renamed
-    }
-}
-puts "final: $renamed nets renamed apart from instances of the same name"
 
 # database, DEF and netlist
 # Written before extraction, which drops the router's patches.

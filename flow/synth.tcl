@@ -108,6 +108,9 @@ flatten
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
+# The layout is built from a netlist with one port a bit; sign-off's gate-level
+# bench needs the RTL's bus ports, so a copy keeps them (written below).
+design -save bus_ports
 splitnets -ports
 opt_clean -purge
 
@@ -129,3 +132,12 @@ foreach vt {L R SL} {
 puts $mix [format "%-4s %8d" all $cells]
 close $mix
 write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+
+# The same netlist with the RTL's bus ports, for sign-off: only the ports
+# differ from 1_synth.v, and the final netlist's ports are joined the same way
+# by flow/final.tcl.
+design -load bus_ports
+splitnets
+opt_clean -purge
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth_ports.v

@@ -72,7 +72,9 @@ fi
 # The platform ships RVT models only, and the flavours share their function.
 sed -i -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$work/netlist.v"
 
-# The netlist has one port a bit, so a wrapper gives the testbench the buses.
+# The netlist has either one port a bit (escaped names, as the layout was
+# built) or the RTL's bus ports (as flow/names.tcl leaves the final database);
+# a wrapper gives the testbench the buses in both cases.
 if ! python3 - "$work/netlist.v" > "$work/wrapper.v" <<'PYTHON'
 import re
 import sys
@@ -84,18 +86,28 @@ with open(sys.argv[1]) as netlist:
         if line.startswith("module kolwezi_dpd "):
             inside = True
         elif inside and line.strip().startswith(("input", "output")):
-            direction, name = line.split()[0], line.split()[1].lstrip("\\").rstrip(";")
+            fields = line.split()
+            direction = fields[0]
+            whole = re.fullmatch(r"\[(\d+):(\d+)\]", fields[1])
+            if whole:
+                name = fields[2].rstrip(";")
+                ports[name] = [direction, "whole", (int(whole.group(1)), int(whole.group(2)))]
+                continue
+            name = fields[1].lstrip("\\").rstrip(";")
             match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
             base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
-            ports.setdefault(base, [direction, set()])[1].add(bit)
+            ports.setdefault(base, [direction, "bits", set()])[2].add(bit)
         elif inside and line.strip().startswith("endmodule"):
             break
 if not ports:
     sys.exit("no ports of kolwezi_dpd in the netlist")
 declarations = []
 connections = []
-for base, (direction, bits) in ports.items():
-    if bits == {None}:
+for base, (direction, form, bits) in ports.items():
+    if form == "whole":
+        declarations.append(f"    {direction} [{bits[0]}:{bits[1]}] {base}")
+        connections.append(f"        .{base}({base})")
+    elif bits == {None}:
         declarations.append(f"    {direction} {base}")
         connections.append(f"        .{base}({base})")
     else:
