@@ -36,9 +36,17 @@ write_verilog -remove_cells $physical_only $out/6_final.v
 
 # extracted timing
 # ASAP7 has one set of extraction rules, used at both corners.
+# The technology LEF gives the cuts no resistance, so extraction would take
+# vias as ideal: they get the platform's via resistances (setRC.tcl, in kohm).
+foreach {layer kohm} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
+# extract_parasitics alone leaves the timer without wire parasitics (slack
+# then came out 60 ps off sign-off's on hold): the SPEF is read back.
+read_spef $out/6_final.spef
 read_tree_sdc
 write_slack_table $reports/6_final.txt "6_final, extracted parasitics (ps)"
 write_clock_summary $reports/6_final_clocks.txt "6_final, clock arrival at the registers, extracted (ps)"

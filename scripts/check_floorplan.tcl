@@ -85,7 +85,7 @@ if {[catch {
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {![string match TAPCELL* [$master getName]]} {
+        } elseif {![regexp {^(TAPCELL|FILLER)} [$master getName]]} {
             set placed_area [expr {$placed_area + $area}]
         }
     }
@@ -222,14 +222,38 @@ if {[catch {
                 }
             }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    }
+    # Routed wires: OpenDB's Tcl interface gives no layer for each segment of
+    # a dbWire, so the signal wiring is read back from a DEF of the database.
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr routed
+        }
+    }
+    if {$routed > 0} {
+        set def_file [file join [file dirname [file normalize $::env(DATABASE)]] check_floorplan_wires.def]
+        write_def $def_file
+        set handle [open $def_file]
+        set inside 0
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^NETS } $line]} {
+                set inside 1
+            } elseif {[regexp {^END NETS} $line]} {
+                set inside 0
+            } elseif {$inside && [regexp {(ROUTED|NEW) +(\S+)} $line -> kind layer_name]} {
+                set layer [[$block getTech] findLayer $layer_name]
+                if {$layer eq "NULL"} {
+                    close $handle
+                    error "unknown layer $layer_name in the wiring of $def_file"
+                }
+                if {[$layer getRoutingLevel] > $top_level} {
                     incr above
                 }
             }
         }
+        close $handle
+        file delete $def_file
     }
     if {$above > 0} {
         miss "$above wires or vias lie above M7"

@@ -1,7 +1,7 @@
 """Render a DEF (with the platform's LEFs) or a GDS to a PNG with KLayout.
 
 Usage: klayout -zz -r scripts/layout_picture.py -rd input=FILE -rd output=PNG
-       [-rd lefs="A.lef B.lef"] [-rd width=1200]
+       [-rd lefs="A.lef B.lef"] [-rd width=1200] [-rd layers=20,30,40]
 """
 import pya
 
@@ -36,5 +36,15 @@ if "only_outlines" in globals():
             node.dither_pattern = 0
         view.set_layer_properties(layers, node)
         layers.next()
+# With layers set (GDS layer numbers, comma-separated), show only those, so
+# that the routing reads through the top straps and the fill.
+if "layers" in globals():
+    shown = {int(number) for number in layers.split(",")}
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        node.visible = node.source_layer in shown
+        view.set_layer_properties(iterator, node)
+        iterator.next()
 view.zoom_fit()
 view.save_image(output, pixels, pixels // 2)
