@@ -34,6 +34,14 @@ hierarchy -check -top $top
 setattr -mod -set keep_hierarchy 1 $top/t:* %M
 # Booth multipliers and Kogge-Stone carry trees: with the default ripple carry
 # the 50-bit product sums of the adaptation datapath missed by 420 ps.
+# Register arrays are mapped to flip-flops a word each before synth, whose own
+# memory pass would pack pairs of words into wide rows (the CFR delay
+# line's 20 x 32 entries became 10 x 64), so that flops then
+# carried another entry's name and sign-off's RTL comparison paired the wrong
+# registers.
+yosys proc
+opt_clean
+memory -nowiden
 synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 
 # register groups with a common enable
