@@ -78,8 +78,9 @@ Other misses:
 * ir: not measured. The feed points in the configuration were generated
   from an earlier floorplan and lay 1.08 um west of the straps (the VSS
   points on VDD straps), so the check stopped at its input. Regenerated from
-  ``2_floorplan.odb``; the result of the rerun is in the table of
-  ``runs/runs.rst`` and in the README.
+  ``2_floorplan.odb`` (commit ``281bba1``), ``signoff run --only power,ir``
+  on the same layout passes: drop 0.63% on VDD and 0.69% on VSS (4.8 mV),
+  worst at ``u_adapt.u_ram_wgt``, with power 46.1 mW (830 s).
 
 Clocks after routing (sign-off): clk mean arrival 569 ps at SS, 336 ps at
 FF, skew 117 ps, port registers within 13.5 ps (clk) and 10.6 ps (hclk) of

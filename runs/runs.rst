@@ -5,7 +5,10 @@ Every run of the flow that decided something, in order. Slack is at the slow
 corner in the functional mode unless stated, and hold before the clock tree
 is with ideal clocks. A record of each run is beside this table.
 (*) Run 05 routed clean but stopped at fill, before saving; its slack is at
-global route after repair.
+global route after repair. From run 06 on, slack, DRC and the other figures
+are sign-off's, on the extracted layout (hold: worst over modes and corners,
+here shift mode at FF). (+) Run 07 stops at global route; its cells, utilization
+and area are at placement.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -15,4 +18,6 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 03   c516a0e  placement  +7.6      0         -11.8 FF   not run   not run  100,510  54.5%  14,852.0    03_gated_scan_in
 04   0fc4a33  CTS        +0.1      0         +5.6 FF    not run   not run  113,979  58.5%  16,167.6    04_clock_tree
 05   0fc4a33  route (*)  +0.1      0         +10.0 FF   0         0 (drt)  114,250  58.6%  16,188.4    05_first_route
+06   e237d81  sign-off   +18.7     0         -4.2 FF    0         0        114,250  58.9%  16,188.4    06_first_signoff
+07   1801da0  GR (+)     -1.3      -1.3      +10.0 FF   0         not run  99,718   54.6%  14,785.1    07_word_registers
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
