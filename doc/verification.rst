@@ -38,6 +38,39 @@ mutants      PASS    all modules 30 of 30 caught; control logic 18 of 20
                      (90%, bar 70%)
 ===========  ======  ====================================================
 
+On the routed layout of run 06 (commit ``e237d81``), the whole sign-off run
+gave, for the gate-level and logic groups:
+
+===========  ======  ====================================================
+Check        Result  Figure
+===========  ======  ====================================================
+gatesim      PASS    24 of 24 items: the bench on the synthesized and the
+                     final netlist, from three random starts and from all
+                     ones
+equiv        PASS    6 of 6, final against synthesized netlist, scan_en
+                     and test_mode at 0
+rtl          FAIL    640 of 14,338 registers paired wrongly in the CFR
+                     delay lines (synthesis packed two entries a row);
+                     passes 7 of 7 with the synthesis change of run 07
+structure    PASS    7 of 7; one listed latch (scan lockup), 9 listed
+                     unread inputs
+crossings    PASS    12 of 12
+===========  ======  ====================================================
+
+gatesim first could not run at all: both netlists had one escaped port a
+bit, and the bench connects the RTL's buses. Synthesis now also writes the
+netlist with bus ports (``1_synth_ports.v``), and ``flow/names.tcl`` gives
+the final database's port bits plain bus-bit names.
+
+The scan shift check (``scripts/sim_scan_shift.sh``) reads either port form.
+Its bad-input case (``tests/cases/check_scan_shift_bad.sh``) failed to build
+its broken database on the clock-tree netlist, because its chain walk
+followed functional gates; it now searches breadth-first through the
+scan-in gate, lockup latches and repair or hold buffers only, and catches
+the short chain (15 of 16 chains shift) on that netlist. The floorplan
+check's new reading of routed layers from a DEF has no bad-input case of
+its own yet; its moved-pin case still fails as it should.
+
 Surviving mutants
 -----------------
 
