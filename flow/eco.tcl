@@ -22,14 +22,13 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # extracted timing before the change
-foreach {layer kohm} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# The timer uses extracted parasitics only once they are read back.
-write_spef $out/6_eco_before.spef
-read_spef $out/6_eco_before.spef
+# The parasitics are the ones flow/final.tcl extracted from this database.
+# Extraction drops the router's patches from the database, which is then
+# routed again. The one ECO run that extracted here saw its detailed router
+# report 1.17 million markers a third of the way into its first pass, and
+# was stopped; the dropped patches are the likely cause, not yet confirmed
+# by a run without them.
+read_spef $out/6_final.spef
 read_tree_sdc
 write_slack_table $reports/6_eco_before.txt "6_eco, extracted parasitics, before the ECO (ps)"
 
