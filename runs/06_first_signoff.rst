@@ -109,6 +109,18 @@ until the SPEF was read back; with both, the flow read +18.7 ps setup and
 +0.9 ps hold at SS, -3.2 ps hold at FF in func and -15.6 ps in shift. The
 final and ECO stages now set the cut resistances and read the SPEF back.
 
-A first ECO on this database, built on the wrong figures, wanted 2,997 nets
-rerouted and stopped in its incremental global route (GRT-0116); it wrote
-nothing.
+ECO trials
+----------
+
+Both on a copy of ``6_final.odb``; neither wrote a database.
+
+1. On the flow's wrong figures, the ECO wanted 2,997 nets rerouted and
+   stopped in its incremental global route (GRT-0116).
+2. With the SPEF read back, port buffers and a 5 ps hold margin: 13 inputs
+   buffered, 148 hold endpoints repaired, 272 nets rerouted, the incremental
+   global route allowed to leave congestion. Its detailed routing reported
+   1,171,530 markers at 30% of the first pass (20 min, 34 GB) and was
+   stopped. The ECO had extracted parasitics in its own session, which drops
+   the router's patches from the database it then routes; that is the
+   likely cause, and the ECO now reads the final stage's SPEF instead. The
+   changed script has not been run.
