@@ -84,6 +84,11 @@ foreach term [$block getBTerms] {
     incr port_buffers
 }
 puts "eco: $port_buffers input ports buffered"
+# Timing repair would take them out again (its unbuffer move removed the
+# flow's own port buffers), so they are held.
+if {$port_buffers > 0} {
+    set_dont_touch [get_cells eco_port_buffer_*]
+}
 repair_design
 repair_timing -setup -repair_tns 100
 # The flow's extraction and sign-off's differ by a few picoseconds on hold, so
@@ -124,13 +129,45 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # which would still take about twenty minutes over the whole block, is not run.
 file delete -force $reports/6_eco_drc.rpt
 set antenna_rounds 0
+# The detailed router can stop with DRT-1231, a pin without an access point,
+# on a net that the edits did not touch. That pin's instance then has the
+# wires of all its nets removed, and the router runs again, three times at
+# most; a fourth stop ends the stage.
+proc eco_detailed_route {block drc_report} {
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+            return
+        }
+        if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set cleared 0
+        foreach word [regexp -all -inline {[^\s()]+} $message] {
+            set inst [$block findInst [lindex [split $word /] 0]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+        if {$cleared == 0} {
+            error "eco: detailed route stopped with DRT-1231 and no instance could be read from: $message"
+        }
+        puts "eco: DRT-1231, wires of $cleared nets removed, detailed route again"
+    }
+}
 if {$touched > 0} {
-    detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+    eco_detailed_route $block $reports/6_eco_drc.rpt
     # Rerouted long nets can break the antenna rules again.
     while {[check_antennas] > 0 && $antenna_rounds < 3} {
         incr antenna_rounds
         repair_antennas
-        detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+        eco_detailed_route $block $reports/6_eco_drc.rpt
     }
 }
 set antenna_nets [check_antennas]
