@@ -16,7 +16,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
-.PHONY: all synth floorplan global-place place check-floorplan test-check-floorplan clean FORCE \
+.PHONY: all synth floorplan global-place place check-floorplan test-check-floorplan test-check-floorplan-routed clean FORCE \
 	model-test bench early ci signoff own-checks
 .DELETE_ON_ERROR:
 
@@ -89,6 +89,10 @@ check-floorplan: $(BUILD)/3_place.odb
 
 test-check-floorplan: $(BUILD)/3_place.odb
 	tests/cases/check_floorplan_moved_pin.sh $(BUILD)/3_place.odb
+
+# the routed-wire reading of the same check, on the final database
+test-check-floorplan-routed: $(BUILD)/views.done
+	tests/cases/check_floorplan_raised_wire.sh $(BUILD)/6_final.odb
 
 clean:
 	rm -rf $(BUILD)

@@ -68,8 +68,12 @@ its broken database on the clock-tree netlist, because its chain walk
 followed functional gates; it now searches breadth-first through the
 scan-in gate, lockup latches and repair or hold buffers only, and catches
 the short chain (15 of 16 chains shift) on that netlist. The floorplan
-check's new reading of routed layers from a DEF has no bad-input case of
-its own yet; its moved-pin case still fails as it should.
+check's reading of routed layers from a DEF has its own bad-input case,
+``tests/cases/check_floorplan_raised_wire.sh`` (``make
+test-check-floorplan-routed``), which adds one signal wire on M8 to a copy
+of the routed database: on the final database of run 06 the check failed
+with ``MISS  1 wires or vias lie above M7``, as it should. The moved-pin
+case still fails as it should.
 
 Surviving mutants
 -----------------
