@@ -40,6 +40,7 @@ Pass   Markers   Elapsed   Peak
 10     18        13.2 min
 11     12        10.8 min
 12     10        8.0 min
+13     10        8.3 min
 =====  ========  ========  =========
 
 Run 06, the same flow on the previous netlist, fell from 29,368 markers to
@@ -68,4 +69,18 @@ neither has been tried.
 Outcome
 -------
 
-See the last section, written when the session's work landed.
+When this record was written the router was in its fourteenth pass, 4 h 50
+min after detailed routing began, with 5 markers at half of that pass. No
+routed database of this netlist exists yet, so there is no final database,
+GDS, ECO or sign-off run of it, and none of the sign-off figures in the
+README come from this run: they are run 06's.
+
+The stage is left to finish on its own. Its stamp matches the committed
+flow files, so a later ``make route`` that finds the finished
+``5_2_detail_route.odb`` goes on from fill; if it is not there, the stage
+runs again from the clock-tree database.
+
+For the next routed run, from this record: the default double spacing on
+the gated branches' root nets is the first thing to change, judged by the
+router's markers in the pulse store's region and by the time of passes 6 and
+later.
