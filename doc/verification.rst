@@ -57,6 +57,13 @@ structure    PASS    7 of 7; one listed latch (scan lockup), 9 listed
 crossings    PASS    12 of 12
 ===========  ======  ====================================================
 
+On the routed layout of run 08 (the word-register netlist), gatesim passed
+24 of 24, equiv 6 of 6, structure 7 of 7 and crossings 12 of 12; rtl
+passed 4 of 6: 900 of 14,167 registers and 38 of 354 SRAM inputs compare
+unequal, with 176 RTL and 9 netlist registers unpaired, where a probe of
+the same synthesis at its clock tree had passed. That miss is not yet
+diagnosed and stands in ``signoff/pending``.
+
 gatesim first could not run at all: both netlists had one escaped port a
 bit, and the bench connects the RTL's buses. Synthesis now also writes the
 netlist with bus ports (``1_synth_ports.v``), and ``flow/names.tcl`` gives

@@ -69,18 +69,64 @@ neither has been tried.
 Outcome
 -------
 
-When this record was written the router was in its fourteenth pass, 4 h 50
-min after detailed routing began, with 5 markers at half of that pass. No
-routed database of this netlist exists yet, so there is no final database,
-GDS, ECO or sign-off run of it, and none of the sign-off figures in the
-README come from this run: they are run 06's.
+Pass 14 left 1 marker and pass 15 none: detailed routing ended clean after
+4 h 54 min (peak 38.1 GB; the whole stage 5 h 21 min, 39.0 GB). Fill,
+names, final database, extraction and GDS followed (``make final``); the
+flow's own extracted timing read func SS setup +21.0 ps and hold at FF
++1.0 ps (func) and -12.5 ps (shift). The ECO was not run.
 
-The stage is left to finish on its own. Its stamp matches the committed
-flow files, so a later ``make route`` that finds the finished
-``5_2_detail_route.odb`` goes on from fill; if it is not there, the stage
-runs again from the clock-tree database.
+Sign-off
+--------
 
-For the next routed run, from this record: the default double spacing on
-the gated branches' root nets is the first thing to change, judged by the
-router's markers in the pulse store's region and by the time of passes 6 and
-later.
+``signoff run signoff/kolwezi_dpd.toml -j 12 --record`` on that layout
+(flow files of ``36d3f0f``; checkout at ``add52bd``), with
+``scripts/own_checks.sh`` beside it: ``SIGNOFF FAIL``, 25 checks pass, rtl
+and electrical fail, slack is open (all its misses under a pending row), 6
+are not applicable (frozen, antenna, rebuilt, levels, faults, record). 1,474
+s, 13.8 GB peak. ``runs/signoff.csv`` was written by this run.
+
+Slack by mode and corner (sign-off's extraction, ps):
+
+=============  =========  =========
+Mode, corner   Setup      Hold
+=============  =========  =========
+func SS        +21.0      +2.1
+func TT        +167.3     +3.1
+func FF        +239.3     **-2.0**
+shift SS       +1,693.5   +2.1
+shift TT       +1,783.9   **-2.3**
+shift FF       +1,833.0   **-5.1**
+=============  =========  =========
+
+Hold misses: func FF 4 of 28,412 endpoints (worst
+``u_input.fb_data[16]_reg`` to a CFR generator's scan input); shift TT 4 and
+shift FF 17 of 42,603 (worst ``u_bridge.bridge_read_data[23]_reg`` to
+``u_ahb.hrdata[23]_reg/D``).
+
+Other results:
+
+* electrical: the scan-in slew miss of run 06 is gone (its pending row now
+  matched nothing and was removed); 8 inputs still reach logic with no
+  port buffer (``fb_in_tvalid``, ``haddr[1]``, ``hresetn``, ``hsel``,
+  ``hsize[1]`` and 3 more).
+* rtl: 4 of 6 items. 900 of 14,167 registers' next states and 38 of 354
+  SRAM inputs (``u_adapt.u_ram_wgt`` address and more) differ from the RTL;
+  176 RTL registers and 9 netlist registers have no partner, among them
+  ``u_dpd.tap_marker[0]`` and ``u_dpd.u_basis.valid_copy[0]``. The probe of
+  run 07 on the same synthesis' clock-tree database passed 7 of 7. Not yet
+  diagnosed; gatesim (24 of 24) and equiv (6 of 6) pass on the same
+  netlists.
+* Passed: lock, design, bench (16 of 16), coverage (99.8% lines, 99.7%
+  branches), mutants (30 of 30 over all modules, 18 of 20 in control;
+  survivors 91 and 106 as before), gatesim, size (100,155 cells after
+  synthesis), equiv, structure, crossings, placement (112,707 cells, 16,061.3
+  um2, 58.8%), macros, grid, routing (0 violations; 552,087 um, 1,118,876
+  vias), power (46.0 mW at TT on the workload), ir (0.65%, 4.6 mV), drc (0
+  violations on 76 of 378 windows), lvs, corners, parasitics, clocks (clk
+  mean 540 ps at SS and 318 ps at FF, skew 108 ps, its port_skew figure
+  45.8 ps, clock-pin slew 40.3 ps), sdc, constrained, exceptions, goals.
+* Own checks: floorplan, fanout, Vt (SLVT 6.4%), clock tree, four-state
+  reset and the scan shift of all 16 chains pass on the final database.
+
+Next: the ECO on this database for the hold and port-buffer misses, and
+the rtl miss's cause, before the RTL can be frozen.

@@ -8,9 +8,7 @@ is with ideal clocks. A record of each run is beside this table.
 global route after repair. From run 06 on, slack, DRC and the other figures
 are sign-off's, on the extracted layout (hold: worst over modes and corners,
 here shift mode at FF). (+) Run 07 stops at global route; its cells, utilization
-and area are at placement. (#) Run 08 is the detailed routing of run 07's
-netlist; slack is at global route after repair, and its record gives the
-router's markers pass by pass.
+and area are at placement.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -22,5 +20,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 05   0fc4a33  route (*)  +0.1      0         +10.0 FF   0         0 (drt)  114,250  58.6%  16,188.4    05_first_route
 06   e237d81  sign-off   +18.7     0         -4.2 FF    0         0        114,250  58.9%  16,188.4    06_first_signoff
 07   1801da0  GR (+)     -1.3      -1.3      +10.0 FF   0         not run  99,718   54.6%  14,785.1    07_word_registers
-08   36d3f0f  DR (#)     -1.3      -1.3      +10.0 FF   0         open     99,718   54.6%  14,785.1    08_second_route
+08   36d3f0f  sign-off   +21.0     0         -5.1 FF    0         0        112,707  58.8%  16,061.3    08_second_route
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
