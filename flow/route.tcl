@@ -15,9 +15,58 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_db $out/4_cts.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 load_timing
 set_dont_use $dont_use
+
+# Clock routing rule
+# The tree builder gives the first half of every tree's levels its
+# double-spacing rule, and every clock gate starts a tree of its own, so the
+# root nets of the gated branches carried it too (535 of the 580 nets with
+# the rule in run 08).
+# Those short nets gain little from it, and in run 08 the last markers of
+# detailed routing, which took passes 6 to 15 to clear, all lay on such nets
+# under the pulse store. The rule stays on the trunk: the nets reached from
+# the clock ports through buffers and inverters alone, before any gate.
+set trunk {}
+set pending {}
+foreach port {clk hclk} {
+    lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $trunk [$net getName]]} {
+        continue
+    }
+    dict set trunk [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} {
+            continue
+        }
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend pending [$out getNet]
+            }
+        }
+    }
+}
+set kept 0
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    if {[dict exists $trunk [$net getName]]} {
+        incr kept
+    } else {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "clock rule: kept on $kept trunk nets, taken off $cleared gated-branch nets"
 
 # Nothing of the block is routed above M7, where the chip's grid runs.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -68,7 +117,7 @@ foreach mode {func shift} {
 write_db $out/5_1_global_route.odb
 
 # check before detailed routing
-# Detailed routing takes about an hour here, so it starts only when global
+# Detailed routing took 4 h 54 min in run 08, so it starts only when global
 # routing left no overflow (checked above) and timing is nearly met. Setup
 # usually gains 20 ps or more from here to the extracted layout.
 set setup_floor -25.0
@@ -87,6 +136,10 @@ check_antennas -report_file $reports/5_antennas_global_route.txt
 repair_antennas -iterations 3
 
 # detailed route
+# Its memory (38.1 GB peak on 8 threads in run 08) leaves room for nothing
+# beside it, so it takes 12 of the machine's 15 cores, a fixed count like the
+# other stages' 8, so that runs repeat.
+set_thread_count 12
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/5_antennas.txt
 
