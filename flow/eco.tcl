@@ -84,13 +84,13 @@ foreach term [$block getBTerms] {
     incr port_buffers
 }
 puts "eco: $port_buffers input ports buffered"
-# Timing repair would take them out again (its unbuffer move removed the
-# flow's own port buffers), so they are held.
-if {$port_buffers > 0} {
-    set_dont_touch [get_cells eco_port_buffer_*]
-}
+# Setup repair's unbuffer move would take them out again (it removed the
+# flow's own port buffers), so it is left out here. They are not held with
+# dont_touch: hold repair then cannot buffer their port nets and stops
+# (RSZ-3009 on scan_in[4] in the first ECO run on run 08's layout).
 repair_design
-repair_timing -setup -repair_tns 100
+# No pin swaps, as in flow/route.tcl: sign-off's rtl check fails on them.
+repair_timing -setup -skip_buffer_removal -skip_pin_swap -repair_tns 100
 # The flow's extraction and sign-off's differ by a few picoseconds on hold, so
 # the hold target keeps a margin of 5 ps.
 repair_timing -hold -hold_margin 5 -repair_tns 100

@@ -97,7 +97,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+# No pin swaps here: in run 08 this repair swapped the inputs of 12
+# commutative gates (XOR2, OR3, NAND2, the B pair of an AO221), and sign-off's
+# rtl check then failed (900 registers, 38 SRAM inputs) on a netlist that
+# equals the passing clock-tree netlist but for buffers and those swaps; with
+# the 12 swaps undone on the same database it passed 7 of 7 (record of run 09).
+repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 10 -repair_tns 100
 global_route -start_incremental
 detailed_placement
