@@ -61,8 +61,14 @@ On the routed layout of run 08 (the word-register netlist), gatesim passed
 24 of 24, equiv 6 of 6, structure 7 of 7 and crossings 12 of 12; rtl
 passed 4 of 6: 900 of 14,167 registers and 38 of 354 SRAM inputs compare
 unequal, with 176 RTL and 9 netlist registers unpaired, where a probe of
-the same synthesis at its clock tree had passed. That miss is not yet
-diagnosed and stands in ``signoff/pending``.
+the same synthesis at its clock tree had passed. Run 09 traced that miss
+to 12 commutative pin swaps (two XOR2, eight OR3, one NAND2 and the B pair
+of one AO221) made by the route stage's setup repair: the clock-tree
+database with only those swaps applied fails the check the same way, and
+the global-route database with them undone passes 7 of 7. The swapped
+netlist is logically the same (equiv and gatesim pass on it), so the rtl
+check does not accept some pin swaps; route and ECO repair now skip them.
+The pending rows stay until a routed netlist built that way has passed.
 
 gatesim first could not run at all: both netlists had one escaped port a
 bit, and the bench connects the RTL's buses. Synthesis now also writes the
