@@ -161,6 +161,9 @@ proc eco_detailed_route {block drc_report} {
         puts "eco: DRT-1231, wires of $cleared nets removed, detailed route again"
     }
 }
+# As in flow/route.tcl, detailed routing runs alone on 12 threads (39.5 GB
+# peak on 8 threads in run 09's ECO run on run 08's layout).
+set_thread_count 12
 if {$touched > 0} {
     eco_detailed_route $block $reports/6_eco_drc.rpt
     # Rerouted long nets can break the antenna rules again.

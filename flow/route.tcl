@@ -46,9 +46,9 @@ while {[llength $pending] > 0} {
         if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} {
             continue
         }
-        foreach out [[$iterm getInst] getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                lappend pending [$out getNet]
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
             }
         }
     }
