@@ -91,6 +91,32 @@ estimate_parasitics -global_routing
 read_tree_sdc
 write_slack_table $reports/5_global_route_before_repair.txt "5_route, global route parasitics, before repair (ps)"
 
+# port buffers
+# Every input but the clocks reaches its logic through one buffer beside its
+# pin (sign-off's port_buffers item). Setup repair's unbuffer move took some
+# of them out in run 08 (8 inputs), so any input without one gets it back
+# here, and setup repair below runs without buffer removal.
+set port_buffers 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0 || [$term getName] in {clk hclk}} {
+        continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set pin [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set location [list [expr {([$pin xMin] + [$pin xMax]) / 2000.0}] [expr {[$pin yMax] / 1000.0 + 1.0}]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+        -buffer_name route_port_buffer_$port_buffers -net_name route_port_net_$port_buffers
+    incr port_buffers
+}
+puts "port buffers: $port_buffers inputs buffered again"
+
 # repair on global route parasitics
 repair_design
 global_route -start_incremental
@@ -102,7 +128,7 @@ estimate_parasitics -global_routing
 # rtl check then failed (900 registers, 38 SRAM inputs) on a netlist that
 # equals the passing clock-tree netlist but for buffers and those swaps; with
 # the 12 swaps undone on the same database it passed 7 of 7 (record of run 09).
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 10 -repair_tns 100
 global_route -start_incremental
 detailed_placement
