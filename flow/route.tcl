@@ -20,6 +20,39 @@ set ::clock_tree_built 1
 load_timing
 set_dont_use $dont_use
 
+# port buffers
+# Every input but the clocks reaches its logic through one buffer beside its
+# pin (sign-off's port_buffers item). Setup repair's unbuffer move took some
+# of them out in run 08 (8 inputs), so any input without one gets it back
+# here, and setup repair below runs without buffer removal.
+set port_buffers 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0 || [$term getName] in {clk hclk}} {
+        continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set pin [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set location [list [expr {([$pin xMin] + [$pin xMax]) / 2000.0}] [expr {[$pin yMax] / 1000.0 + 1.0}]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+        -buffer_name route_port_buffer_$port_buffers -net_name route_port_net_$port_buffers
+    incr port_buffers
+}
+puts "port buffers: $port_buffers inputs buffered again"
+# The buffers are placed before routing: inserted after global routing,
+# the first one stopped the stage inside the legalizer (signal 8 in
+# dpl::Opendp::pointOffMacro).
+if {$port_buffers > 0} {
+    detailed_placement
+    check_placement -verbose
+}
+
 # Clock routing rule
 # The tree builder gives the first half of every tree's levels its
 # double-spacing rule, and every clock gate starts a tree of its own, so the
@@ -90,32 +123,6 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/5_global
 estimate_parasitics -global_routing
 read_tree_sdc
 write_slack_table $reports/5_global_route_before_repair.txt "5_route, global route parasitics, before repair (ps)"
-
-# port buffers
-# Every input but the clocks reaches its logic through one buffer beside its
-# pin (sign-off's port_buffers item). Setup repair's unbuffer move took some
-# of them out in run 08 (8 inputs), so any input without one gets it back
-# here, and setup repair below runs without buffer removal.
-set port_buffers 0
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] == 0 || [$term getName] in {clk hclk}} {
-        continue
-    }
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        continue
-    }
-    set pin [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
-    set location [list [expr {([$pin xMin] + [$pin xMax]) / 2000.0}] [expr {[$pin yMax] / 1000.0 + 1.0}]]
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
-        -buffer_name route_port_buffer_$port_buffers -net_name route_port_net_$port_buffers
-    incr port_buffers
-}
-puts "port buffers: $port_buffers inputs buffered again"
 
 # repair on global route parasitics
 repair_design
