@@ -91,9 +91,11 @@ puts "eco: $port_buffers input ports buffered"
 repair_design
 # No pin swaps, as in flow/route.tcl: sign-off's rtl check fails on them.
 repair_timing -setup -skip_buffer_removal -skip_pin_swap -repair_tns 100
-# The flow's extraction and sign-off's differ by a few picoseconds on hold, so
-# the hold target keeps a margin of 5 ps.
-repair_timing -hold -hold_margin 5 -repair_tns 100
+# The flow's extraction and sign-off's differ by a few picoseconds on hold
+# (+1.0 against -2.0 ps on run 08's worst func endpoint), so the hold target
+# keeps a margin of 4 ps. Each hold buffer costs detailed-routing passes over
+# the whole block: 99 new cells gave 1,257 markers in run 09's ECO run.
+repair_timing -hold -hold_margin 4 -repair_tns 100
 foreach inst $placed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

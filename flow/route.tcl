@@ -136,7 +136,20 @@ estimate_parasitics -global_routing
 # equals the passing clock-tree netlist but for buffers and those swaps; with
 # the 12 swaps undone on the same database it passed 7 of 7 (record of run 09).
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+# Cross-clock hold margin
+# In shift, clk and hclk come from the tester in phase and the paths from the
+# bridge's clk registers into the AHB slave's hclk registers are timed. On run
+# 08's layout all 33 hold misses of the flow's own extracted timing (to -12.5
+# ps) lay on such paths, each 22 to 29 ps below its slack at global route,
+# where the other endpoints under 5 ps had lost 5 to 19 ps (record of run
+# 09): the global-route estimate misses the skew between the two trees. Their
+# hold repair here carries 25 ps more uncertainty (33 ps in all), which is
+# taken off again afterwards.
+sta::set_cmd_scene shift_slow
+set_clock_uncertainty -hold 33 -from [get_clocks clk] -to [get_clocks hclk]
 repair_timing -hold -hold_margin 10 -repair_tns 100
+sta::set_cmd_scene shift_slow
+unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks hclk]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repair_timing.rpt
