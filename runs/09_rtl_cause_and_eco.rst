@@ -91,3 +91,63 @@ on the final stage's SPEF: func SS setup +21.0 ps; hold +2.1 (func SS),
 2. Second run (that change): 12 inputs buffered; setup repair resized 2
    cells (+21.0 ps after); hold repair inserted 87 buffers (+5.1 ps with
    its 5 ps margin); 192 nets had their wires removed for rerouting.
+3. The second run's detailed routing (8 threads) reported 1,257 markers
+   after pass 0 (25 min, 37.9 GB peak): 816 metal-spacing markers on M2
+   and 207 on M1, 74 shorts on M2, the rest spread over M3 to M6. Pass 1
+   (26.5 min) left 1,011, of which 802 M2 and 207 M1 spacing markers, so
+   the M1 markers did not move at all. The run was stopped at the start of
+   pass 2 to free the memory for the clean build (run 10), and wrote no
+   database.
+
+At that pace the ECO's routing would take hours for about a hundred new
+cells, so the changes below aim to leave the ECO little or nothing to add.
+
+Where the hold misses come from
+-------------------------------
+
+Hold slack of every endpoint under 40 ps, written from run 08's global-route
+database (after repair, global-route parasitics) and from its final
+database with the final stage's SPEF, both in the flow's own timer
+(scratch scripts outside the repository):
+
+* 116 endpoints are under 5 ps on the extracted layout and 33 under 0. All
+  33 are shift-mode paths from ``clk`` registers of the bridge into ``hclk``
+  registers of the AHB slave (``u_ahb.hrdata[*]``, ``hresp``, the first
+  stages of the interrupt, acknowledge and core-reset synchronizers), worst
+  -12.5 ps. Each lost 22.3 to 29.3 ps from global route to extraction.
+* The other endpoints under 5 ps (79 scene-endpoint pairs; 40 pins outside
+  ``u_ahb``, 22 under 4 ps, 14 under 3 ps) lost 5.4 to 19.2 ps, 8.6 ps at
+  the median: scan inputs behind hold buffers, SRAM data inputs and a few
+  register inputs.
+* A hold margin of 25 ps for all endpoints at global route would have
+  covered 14,988 endpoints, against 0 under the flow's 10 ps.
+
+Changes (commit ``c637a49``): route-stage hold repair runs with 33 ps of
+hold uncertainty (25 ps over the SDC's 8 ps) on paths from ``clk`` to
+``hclk`` in shift, removed again after the repair; on the clean build's
+clock-tree database the worst such path read 16.2 ps, -8.8 ps with it and
+16.2 ps after. The ECO's hold margin is 4 ps instead of 5. Port buffers are
+put back before global routing (commits ``0023102`` and ``725e041``; the
+first place, after global routing, stopped the stage with signal 8 inside
+the legalizer, ``dpl::Opendp::pointOffMacro`` called from
+``insert_buffer``), and setup repair at routing keeps buffers.
+
+Tried and dropped: hold repair by threshold swaps alone, which keep every
+cell's footprint and so need no rerouting. A probe on run 08's final
+database swapped toward what was taken for slower cells and made hold
+worse (func FF +1.0 to -4.7 ps): in ASAP7 the ``_L`` cells are low-Vt and
+faster than the regular ``_R`` cells, which are the slowest flavour, and
+the hold buffers on the failing paths are ``_R`` already. Nothing of it is
+in the flow.
+
+Synthesis is not repeatable to the byte
+---------------------------------------
+
+Four runs of ``make synth`` on the same inputs gave two different
+netlists: they differ in 72 lines, all names of aliased nets in
+``u_adapt.u_datapath`` (``select0`` to ``select3``, ``weight_read_data``),
+which of the equal nets keeps its name. The cells and their connections are
+the same, but the names change the order in which later stages see the
+nets, so placement and the clock tree of two builds from one commit
+differ a little (clk mean arrival at SS 566.6 ps in run 08's build, 598.6
+ps in the clean build). Not fixed.
