@@ -16,7 +16,7 @@ BACKEND_COMMON := flow/backend_timing.tcl flow/platform.tcl flow/settings.tcl co
 CTS_INPUTS := $(BUILD)/3_place.odb flow/cts.tcl flow/duplicate.tcl $(BACKEND_COMMON)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/route.tcl $(BACKEND_COMMON)
 FILL_INPUTS := $(BUILD)/5_2_detail_route.odb flow/fill.tcl flow/platform.tcl flow/settings.tcl
-FINAL_INPUTS := $(BUILD)/5_route.odb flow/names.tcl flow/final.tcl $(BACKEND_COMMON)
+FINAL_INPUTS := $(BUILD)/5_route.odb flow/names.tcl flow/final.tcl flow/backend.mk $(BACKEND_COMMON)
 ECO_INPUTS := $(BUILD)/final.stamp flow/eco.tcl flow/names.tcl flow/final.tcl $(BACKEND_COMMON)
 VIEWS_INPUTS := $(BUILD)/eco.stamp flow/views.tcl flow/platform.tcl flow/settings.tcl constraints/func.sdc
 
@@ -65,9 +65,14 @@ $(BUILD)/6_final.gds: $(BUILD)/final.stamp
 		$(OPENROAD) -no_init -exit flow/names.tcl > $(LOGS)/6_names.log 2>&1 || { tail -20 $(LOGS)/6_names.log; exit 1; }
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/6_final.time \
 		$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+	cp $(BUILD)/6_final.odb $(BUILD)/6_pre_eco.odb
+	cp $(BUILD)/6_final.spef $(BUILD)/6_pre_eco.spef
 	@cat $(BUILD)/reports/6_final.txt
 
-# The ECO rewrites 6_final.odb, and the final outputs are then written again from it.
+# The ECO starts from the copies that the final stage keeps (6_pre_eco.odb and
+# its SPEF), so that a changed ECO runs on the routed database and not on its
+# own earlier output. It writes 6_final.odb, and the final outputs are then
+# written again from it.
 $(BUILD)/eco.done: $(BUILD)/eco.stamp $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/6_eco.time \

@@ -14,7 +14,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_db $out/6_final.odb
+read_db $out/6_pre_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 load_timing
@@ -22,13 +22,13 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # extracted timing before the change
-# The parasitics are the ones flow/final.tcl extracted from this database.
+# The database and parasitics are the final stage's, kept as 6_pre_eco.*.
 # Extraction drops the router's patches from the database, which is then
 # routed again. The one ECO run that extracted here saw its detailed router
 # report 1.17 million markers a third of the way into its first pass, and
 # was stopped; the dropped patches are the likely cause, not yet confirmed
 # by a run without them.
-read_spef $out/6_final.spef
+read_spef $out/6_pre_eco.spef
 read_tree_sdc
 write_slack_table $reports/6_eco_before.txt "6_eco, extracted parasitics, before the ECO (ps)"
 
@@ -91,11 +91,12 @@ puts "eco: $port_buffers input ports buffered"
 repair_design
 # No pin swaps, as in flow/route.tcl: sign-off's rtl check fails on them.
 repair_timing -setup -skip_buffer_removal -skip_pin_swap -repair_tns 100
-# The flow's extraction and sign-off's differ by a few picoseconds on hold
-# (+1.0 against -2.0 ps on run 08's worst func endpoint), so the hold target
-# keeps a margin of 4 ps. Each hold buffer costs detailed-routing passes over
-# the whole block: 99 new cells gave 1,257 markers in run 09's ECO run.
-repair_timing -hold -hold_margin 4 -repair_tns 100
+# The new buffers are timed here without wire parasitics (EST-0027): in run
+# 10 the repair reached +4.0 ps and the extraction after it read -2.2 ps
+# (sign-off -0.3 ps, 1 endpoint at FF). The hold target keeps 8 ps of margin
+# for that. Each hold buffer costs detailed-routing passes over the whole
+# block: 30 new cells gave 128 markers in run 10, 99 gave 1,257 in run 09.
+repair_timing -hold -hold_margin 8 -repair_tns 100
 foreach inst $placed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
