@@ -8,7 +8,9 @@ is with ideal clocks. A record of each run is beside this table.
 global route after repair. From run 06 on, slack, DRC and the other figures
 are sign-off's, on the extracted layout (hold: worst over modes and corners,
 here shift mode at FF). (+) Run 07 stops at global route; its cells, utilization
-and area are at placement.
+and area are at placement. Run 09 built nothing: its figures are the flow's
+own timing of run 08's final database, which its probes read. Run 10 is the
+whole ``make signoff`` from a clean checkout (flow files of ``c637a49``).
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -21,4 +23,6 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 06   e237d81  sign-off   +18.7     0         -4.2 FF    0         0        114,250  58.9%  16,188.4    06_first_signoff
 07   1801da0  GR (+)     -1.3      -1.3      +10.0 FF   0         not run  99,718   54.6%  14,785.1    07_word_registers
 08   36d3f0f  sign-off   +21.0     0         -5.1 FF    0         0        112,707  58.8%  16,061.3    08_second_route
+09   36d3f0f  probes     +21.0     0         -12.5 FF   not run   not run  112,707  58.8%  16,061.3    09_rtl_cause_and_eco
+10   028340e  sign-off   +9.0      0         -0.3 FF    0         0        113,008  58.9%  16,082.9    10_clean_build
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
