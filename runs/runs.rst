@@ -10,7 +10,8 @@ are sign-off's, on the extracted layout (hold: worst over modes and corners,
 here shift mode at FF). (+) Run 07 stops at global route; its cells, utilization
 and area are at placement. Run 09 built nothing: its figures are the flow's
 own timing of run 08's final database, which its probes read. Run 10 is the
-whole ``make signoff`` from a clean checkout (flow files of ``c637a49``).
+whole ``make signoff`` from a clean checkout (flow files of ``c637a49``);
+run 11 redid its final stage, ECO and sign-off with the ECO's new margin.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -25,4 +26,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 08   36d3f0f  sign-off   +21.0     0         -5.1 FF    0         0        112,707  58.8%  16,061.3    08_second_route
 09   36d3f0f  probes     +21.0     0         -12.5 FF   not run   not run  112,707  58.8%  16,061.3    09_rtl_cause_and_eco
 10   028340e  sign-off   +9.0      0         -0.3 FF    0         0        113,008  58.9%  16,082.9    10_clean_build
+11   501b930  sign-off   +9.0      0         +4.6 FF    0         0        113,285  58.9%  16,103.1    11_eco_margin
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
