@@ -1,5 +1,5 @@
 Run 11: the ECO again, from the final stage's copy, with 8 ps of hold margin
-===========================================================================
+============================================================================
 
 Run 10's one miss was hold -0.3 ps at FF on one SRAM address input, after
 an ECO that had repaired hold to +4.0 ps while timing its new buffers
