@@ -13,6 +13,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 YOSYS ?= yosys
+# Yosys runs some passes on several threads; synthesis runs on one, so that
+# the order in which they hand back their results cannot vary.
+YOSYS_THREADS := 1
 OPENROAD ?= openroad
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
@@ -42,7 +45,7 @@ define stamp
 endef
 
 $(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(YOSYS) -V)
+	$(call stamp,$(SYNTH_INPUTS),$(YOSYS) -V; echo YOSYS_MAX_THREADS=$(YOSYS_THREADS))
 
 $(BUILD)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(OPENROAD) -version)
@@ -56,7 +59,7 @@ $(BUILD)/place.stamp: $(PLACE_INPUTS) FORCE
 # stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(LOGS)
-	BUILD_DIR=$(BUILD) RTL_FILES="$(RTL)" $(TIME) -o $(LOGS)/1_synth.time \
+	BUILD_DIR=$(BUILD) RTL_FILES="$(RTL)" YOSYS_MAX_THREADS=$(YOSYS_THREADS) $(TIME) -o $(LOGS)/1_synth.time \
 		$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_units.txt $(BUILD)/reports/synth_vt.txt
 

@@ -93,10 +93,13 @@ repair_design
 repair_timing -setup -skip_buffer_removal -skip_pin_swap -repair_tns 100
 # The new buffers are timed here without wire parasitics (EST-0027): in run
 # 10 the repair reached +4.0 ps and the extraction after it read -2.2 ps
-# (sign-off -0.3 ps, 1 endpoint at FF). The hold target keeps 8 ps of margin
-# for that. Each hold buffer costs detailed-routing passes over the whole
-# block: 30 new cells gave 128 markers in run 10, 99 gave 1,257 in run 09.
-repair_timing -hold -hold_margin 8 -repair_tns 100
+# (sign-off -0.3 ps, 1 endpoint at FF); with 8 ps of margin run 11 read
+# +4.6 ps at sign-off, 3.4 ps below the target. A chip that times the block
+# flat sees hold inside it 4 to 6 ps worse than the block alone, so the block
+# keeps 6 ps or more at sign-off: the target is 12 ps. Each hold buffer costs
+# detailed-routing passes over the whole block: 30 new cells gave 128 markers
+# in run 10, 99 gave 1,257 in run 09.
+repair_timing -hold -hold_margin 12 -repair_tns 100
 foreach inst $placed {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

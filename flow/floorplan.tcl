@@ -83,9 +83,9 @@ foreach name $first_stages {
 close $report
 
 # outline
-# The core holds the cells, scan flops included, and the macros at the target
-# utilization, in a 2:1 rectangle of whole rows. The die adds the same 2:1
-# margin, so both are 2:1.
+# The die and core are the fixed figures of flow/settings.tcl. The cell area,
+# scan flops included, and the macro area are recorded, so that the report
+# and the floorplan check give the starting utilization that results.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -97,23 +97,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_target / $aspect_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$aspect_ratio * $core_height}]
-
-# The SRAM pins sit on M4 tracks when the core top is a multiple of 8 rows from
-# the die origin, so the bottom margin takes 4 to 11 rows and the top the rest.
-set bottom_rows [expr {4 + (8 - ($rows + 4) % 8) % 8}]
-set core_bottom [expr {$bottom_rows * $row_height}]
-set core_top_margin $core_margin
-set vertical_margin [expr {$core_bottom + $core_top_margin}]
-set side_margin [expr {$aspect_ratio * $vertical_margin / 2.0}]
-set die_width [expr {$core_width + 2 * $side_margin}]
-set die_height [expr {$core_height + $vertical_margin}]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $side_margin $core_bottom [expr {$side_margin + $core_width}] [expr {$core_bottom + $core_height}]]
+lassign $fixed_die_area die_x0 die_y0 die_x1 die_y1
+lassign $fixed_core_area core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set rows [expr {round($core_height / $row_height)}]
+set side_margin $core_x0
+initialize_floorplan -site asap7sc7p5t -die_area $fixed_die_area -core_area $fixed_core_area
 source $platform_dir/openRoad/make_tracks.tcl
 
 odb::dbDoubleProperty_create $block starting_cell_area_um2 $cell_area
@@ -220,7 +212,9 @@ puts $report [format "cell area (scan flops included)  %10.1f um2" $cell_area]
 puts $report [format "macro area                       %10.1f um2" $macro_area]
 puts $report [format "core %.3f x %.3f um, %d rows, %.1f um2" $core_width $core_height $rows [expr {$core_width * $core_height}]]
 puts $report [format "die  %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
-puts $report [format "starting utilization %.2f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts $report [format "starting utilization %.2f%% (target %.0f%%, tolerance %.0f point)" [expr {100 * $start}] \
+    [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
 close $report
 
 write_db $out/2_floorplan.odb

@@ -2,11 +2,21 @@
 set design_top kolwezi_dpd
 
 # outline
+# Fixed at RTL freeze, so that a synthesis which moves the cell area a little
+# cannot add or drop a row and change the abstract that the chip reserves
+# space for. The figures are those that the 54% starting utilization gave the
+# frozen netlist: 475 rows of 0.27 um, a 2:1 core and die, the core 5 rows
+# above the die's south edge so that the SRAM pins sit on M4 tracks, and
+# 1.08 um above it. The floorplan report and scripts/check_floorplan.tcl give
+# the starting utilization that results, which must stay within one point of
+# the target.
 set core_utilization 0.54
+set utilization_tolerance 0.01
 set aspect_ratio 2.0
 set row_height 0.27
 set site_width 0.054
-set core_margin 1.08
+set fixed_die_area {0 0 261.36 130.68}
+set fixed_core_area {2.43 1.35 258.93 129.6}
 
 # SRAM row along the north core edge, west to east. The macros have their pins
 # on the west edge, so MY faces them east: each pair faces a shared channel.

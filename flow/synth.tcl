@@ -116,6 +116,14 @@ flatten
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
+# The buffers that insbuf puts between aliased nets (such as the four operand
+# select registers of the adaptation datapath, which opt_merge joins) and the
+# two tie cells are the only cells left with private names. Yosys numbers
+# them in the order of the module's connection list, and that order differed
+# between two runs on the same inputs, so the same buffers came out under
+# other names. Naming them after the nets they drive makes the netlist the
+# same whatever that order.
+autoname
 # The layout is built from a netlist with one port a bit; sign-off's gate-level
 # bench needs the RTL's bus ports, so a copy keeps them (written below).
 design -save bus_ports

@@ -63,6 +63,21 @@ if {[catch {
     } else {
         pass "outline $text"
     }
+    # the die and core are the fixed figures of the floorplan settings
+    foreach {what box fixed} [list die $die $fixed_die_area core $core $fixed_core_area] {
+        set have [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        set same 1
+        foreach a $have b $fixed {
+            if {abs($a - $b) > 0.0005} {
+                set same 0
+            }
+        }
+        if {$same} {
+            pass "$what at the fixed {$fixed} um"
+        } else {
+            miss "$what is at {$have} um, not the fixed {$fixed} um"
+        }
+    }
 
     # starting utilization, from the areas the floorplan sized the core with
     set cell_property [odb::dbDoubleProperty_find $block starting_cell_area_um2]
@@ -72,8 +87,9 @@ if {[catch {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set start [expr {([$cell_property getValue] + [$macro_property getValue]) / $core_area}]
-    set text [format "starting utilization %.2f%% (target %.0f%%)" [expr {100 * $start}] [expr {100 * $core_utilization}]]
-    if {abs($start - $core_utilization) > 0.005} {
+    set text [format "starting utilization %.2f%% (target %.0f%%, tolerance %.0f point)" [expr {100 * $start}] \
+        [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+    if {abs($start - $core_utilization) > $utilization_tolerance} {
         miss $text
     } else {
         pass $text

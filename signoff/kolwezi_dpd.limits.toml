@@ -107,3 +107,8 @@ max = 200
 figure = "update_time_ratio"
 value = "bench_update_cycles / (18000 + 7000 * (bench_memory_taps - 2))"
 max = 1.0
+
+# outline frozen at RTL freeze: 2:1 at 54% starting utilization, 261.36 x 130.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 34155.0
