@@ -101,28 +101,72 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include flow/handoff.mk
 
 # model, sign-off of the sources and bench, and the flow through global placement
+#
+# CI runs the checks of the sources beside the flow, each branch into its own
+# log under build/ci, then prints both logs and the result of every step. A
+# step adds its name to build/ci/passed when it passes, so a step that failed
+# or never ran counts as failed. Of the 15 cores, the sources take 7
+# (signoff's -j) and the flow 8, which global placement uses on the threads of
+# flow/settings.tcl and after it the early run on 5 beside three floorplan
+# sessions of one thread each.
+CI := build/ci
+CI_SOURCE_STEPS := model-test bench
+CI_FLOW_STEPS := early ci-floorplan ci-moved-pin ci-start-utilization
+CI_PASSED = @mkdir -p $(CI) && echo $@ >> $(CI)/passed
+.PHONY: ci-sources ci-flow ci-floorplan ci-moved-pin ci-start-utilization
+
 model-test:
 	python3 -m pytest -q model/tests
+	$(CI_PASSED)
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 7
+	$(CI_PASSED)
 
 early: $(BUILD)/3_1_global_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.odb --out build/signoff/early -j 8
+	signoff run signoff/$(DESIGN).toml --early $< --out build/signoff/early -j 5
+	$(CI_PASSED)
 
-ci: model-test bench early
-	DATABASE=$(BUILD)/3_1_global_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-	tests/cases/check_floorplan_moved_pin.sh $(BUILD)/3_1_global_place.odb
+ci-floorplan: $(BUILD)/3_1_global_place.odb
+	DATABASE=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	$(CI_PASSED)
+
+ci-moved-pin: $(BUILD)/3_1_global_place.odb
+	tests/cases/check_floorplan_moved_pin.sh $<
+	$(CI_PASSED)
+
+ci-start-utilization: $(BUILD)/3_1_global_place.odb
+	tests/cases/check_floorplan_start_utilization.sh $<
+	$(CI_PASSED)
+
+ci-sources: $(CI_SOURCE_STEPS)
+ci-flow: $(CI_FLOW_STEPS)
+
+ci:
+	@rm -rf $(CI) && mkdir -p $(CI) && touch $(CI)/passed
+	@$(TIME) -o $(CI)/sources.time $(MAKE) -k -O --no-print-directory ci-sources > $(CI)/sources.log 2>&1 & \
+	$(TIME) -o $(CI)/flow.time $(MAKE) -k -O -j 4 --no-print-directory ci-flow > $(CI)/flow.log 2>&1; wait
+	@for branch in sources flow; do echo "==== $$branch branch ($(CI)/$$branch.log)"; cat $(CI)/$$branch.log; done
+	@echo "==== summary"
+	@for branch in sources flow; do echo "$$branch branch:" $$(cat $(CI)/$$branch.time); done
+	@sed -n -E 's/^((no tests ran|[0-9]+ [a-z]+).* in [0-9.]+s.*)/pytest: \1/p' $(CI)/sources.log
+	@for step in $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS); do \
+		if grep -qx $$step $(CI)/passed; then echo "passed  $$step"; else echo "failed  $$step"; fi; \
+	done > $(CI)/summary
+	@echo "$$(grep -c ^passed $(CI)/summary) passed, $$(grep -c ^failed $(CI)/summary) failed" >> $(CI)/summary
+	@cat $(CI)/summary
+	@! grep -q ^failed $(CI)/summary
 
 # the whole sign-off on the final layout, then the targets it does not measure
-own-checks: $(BUILD)/views.done
+own-checks: $(BUILD)/views.done $(HANDOFF)/manifest.txt
 	scripts/own_checks.sh
 
 # Both run even when the first fails, so every miss of a run is listed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/views.done $(BUILD)/1_synth_ports.v
+signoff: $(BUILD)/views.done $(BUILD)/1_synth_ports.v $(HANDOFF)/manifest.txt
 	status=0; signoff run signoff/$(DESIGN).toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	scripts/own_checks.sh || status=1; exit $$status

@@ -41,6 +41,7 @@ run vt env DATABASE="$database" openroad -no_init -exit scripts/check_vt.tcl
 run clock_tree env START="$start" DATABASE="$database" SPEF="$spef" openroad -no_init -exit scripts/check_clock_tree.tcl
 run reset_x scripts/sim_reset_x.sh
 run scan_shift scripts/sim_scan_shift.sh "$database" "$chains"
+run views openroad -no_init -exit scripts/check_views.tcl
 
 echo
 printf '%s\n' "${results[@]}"
