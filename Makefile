@@ -20,7 +20,7 @@ OPENROAD ?= openroad
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 .PHONY: all synth floorplan global-place place check-floorplan test-check-floorplan test-check-floorplan-routed clean FORCE \
-	model-test bench early ci signoff own-checks
+	model-test bench early ci signoff own-checks picture
 .DELETE_ON_ERROR:
 
 all: place
@@ -96,6 +96,10 @@ test-check-floorplan: $(BUILD)/3_place.odb
 # the routed-wire reading of the same check, on the final database
 test-check-floorplan-routed: $(BUILD)/views.done
 	tests/cases/check_floorplan_raised_wire.sh $(BUILD)/6_final.odb
+
+# cells of the final layout by unit, for the floorplan chapter and the README
+picture: $(BUILD)/eco.done
+	$(OPENROAD) -python -exit scripts/unit_picture.py $(BUILD)/6_final.odb doc/images/units.png
 
 clean:
 	rm -rf $(BUILD)
