@@ -139,20 +139,31 @@ set antenna_rounds 0
 # on a net that the edits did not touch. That pin's instance then has the
 # wires of all its nets removed, and the router runs again, three times at
 # most; a fourth stop ends the stage.
+# The error that detailed_route raises says only "DRT-1231", so the pins
+# are read from the router's log lines, which are kept while it runs.
 proc eco_detailed_route {block drc_report} {
     for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
         if {$attempt >= 3 || ![string match "*DRT-1231*" $message]} {
             error "eco: detailed route stopped: $message"
         }
+        set names {}
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+            set name [lindex [split $pin /] 0]
+            lappend names $name [string map {\\ ""} $name]
+        }
         set cleared 0
-        foreach word [regexp -all -inline {[^\s()]+} $message] {
-            set inst [$block findInst [lindex [split $word /] 0]]
+        foreach name [lsort -unique $names] {
+            set inst [$block findInst $name]
             if {$inst eq "NULL"} {
                 continue
             }
+            puts "eco: DRT-1231 on $name"
             foreach term [$inst getITerms] {
                 set net [$term getNet]
                 if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -162,7 +173,7 @@ proc eco_detailed_route {block drc_report} {
             }
         }
         if {$cleared == 0} {
-            error "eco: detailed route stopped with DRT-1231 and no instance could be read from: $message"
+            error "eco: detailed route stopped with DRT-1231 and no instance was found among: $names"
         }
         puts "eco: DRT-1231, wires of $cleared nets removed, detailed route again"
     }
