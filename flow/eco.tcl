@@ -182,6 +182,19 @@ proc eco_detailed_route {block drc_report} {
 # peak on 8 threads in run 09's ECO run on run 08's layout).
 set_thread_count 12
 if {$touched > 0} {
+    # With the old wires kept around about a thousand new hold buffers, the
+    # router stopped with DRT-1231 three times in run 12, each time on
+    # another flop's D pin after its second pass. Every signal wire is
+    # removed instead and the block is routed again on the kept guides,
+    # which costs a full detailed route but is what the routing stage does.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: wires of $cleared nets removed for a full detailed route"
     eco_detailed_route $block $reports/6_eco_drc.rpt
     # Rerouted long nets can break the antenna rules again.
     while {[check_antennas] > 0 && $antenna_rounds < 3} {
