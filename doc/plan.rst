@@ -102,6 +102,42 @@ hresetn    2 ``hclk`` cycles    one ``hclk`` edge resets the slave. The second c
                                 reset cut short, which the core finishes within 12 ns.
 =========  ===================  ==========================================================
 
+Scan enable
+^^^^^^^^^^^
+
+In ``shift`` the tester holds ``scan_en`` at 1, and the port is timed as an
+input with 4,000 ps of its 10 ns cycle spent outside the block. The
+floorplan connects it to every scan flop and clock gate as one net, and
+repair buffers it, since no tree is built for it. In the final layout of
+run 12 it reaches 14,206 loads (13,917 scan-flop and 257 clock-gate
+enables, and the 32 AND gates at the two ends of the chains) through 432
+buffers in 14 levels, over 15,552 um of routed wire. Four buffers in series
+follow the port at x 216.8 um on the south edge, and the tree then fans
+out, with a mean of 22 to 36 loads a net from level 6 on (at most 70). Most
+of its buffers are BUFx5 and BUFx3 (223 and 97). The deepest branches end
+in the predistorter's basis generator near (120, 50) um, 14 buffers and
+668 um of wire from the port.
+
+The table gives the insertion delay from the port to the enable pins of the
+flops and clock gates (late arrival, with the mode's 5% derate), the slew and
+the slack at those pins, in ``shift`` with the extracted parasitics of run 12
+(``scripts/report_scan_enable.tcl``). The slew limit is the libraries'
+maximum transition.
+
+======  =====================  ========  ============  ===================
+Corner  Insertion min, mean,   Slew max  Pins over     Setup, hold slack
+        max                              320 ps
+======  =====================  ========  ============  ===================
+SS      178.4, 562.6,          310.3 ps  0             +4,800.0, +58.3 ps
+        1,034.7 ps
+FF      92.2, 327.1,           297.0 ps  0             +5,301.9, +36.5 ps
+        595.4 ps
+======  =====================  ========  ============  ===================
+
+The enable settles within the shift cycle with 4.8 ns to spare at SS, and
+its hold is met with 36.5 ps at FF. Its worst slew is within 10 ps of the
+libraries' limit, which sign-off's electrical check holds.
+
 Sample phase and the slot
 -------------------------
 
@@ -176,11 +212,47 @@ b5          x*p2 per part, rounded by 15 bits, saturated   Q1.15      16 + 16
 A sample of magnitude 1.0 gives p1 = p2 = 0x8000 and b3 = b5 = x. Saturation
 of p1 and p2 only occurs above magnitude 1.41 and 1.19.
 
+Size
+----
+
+The first estimate for the block was about 52,000 placed cells. That figure
+does not hold for this arithmetic in ASAP7: with ``MEMORY_TAPS`` at its
+minimum of 2, synthesis gives about 101,000 cells, and the clock tree, hold
+buffers and repair bring the placed count to about 113,000 after routing.
+The planned size is therefore 113,000 placed cells. Nothing was padded or
+cut to reach it. The sign-off configuration plans 104,000 cells and holds
+synthesis to 1.5 times that.
+
+=========================  ==============  =============
+Unit                       Synthesis       Placed, after
+                           (cells)         routing
+=========================  ==============  =============
+u_cfr0                     27,565          26,157
+u_cfr1                     27,246          25,853
+u_adapt                    23,093          21,763
+u_dpd                      16,089          15,065
+u_pulse                    3,277           3,107
+u_ctrl, u_capture, u_bus,  2,863           2,757
+u_input, u_ahb, u_bridge,
+u_output, u_rst_sync
+tie cells and port         22              19,665
+buffers; clock tree, hold
+and repair buffers
+all                        100,155         114,367
+=========================  ==============  =============
+
+The synthesis column is the unit report of run 12's synthesis. The placed
+column counts the cells of the final layout of run 12 by their names
+(``scripts/report_units.tcl``), macros, taps and fillers aside. Synthesis
+buffers that repair removed or resized make the units a little smaller
+after routing, and the clock tree (2,055 cells), 13,417 hold buffers, 4,144
+repair buffers and 49 scan gates make up the rest.
+
 Floorplan
 ---------
 
-The block is a 2:1 rectangle with every pin on the south edge. The core is
-sized at the first synthesis for 54% utilization, with each plain flop
+The block is a 2:1 rectangle with every pin on the south edge. The core was
+sized at RTL freeze for 54% starting utilization, with each plain flop
 counted at the area of its scan twin and the six SRAMs included:
 
 .. code-block:: text
@@ -188,10 +260,13 @@ counted at the area of its scan twin and the six SRAMs included:
    A_core = (A_cells + A_macros) / 0.54
    H_core = 0.27 um * round(sqrt(A_core / 2) / 0.27 um),  W_core = 2 * H_core
 
-With two memory taps, synthesis gives 14,652 um2 of standard cells (scan
-flops counted) and 3,160 um2 of SRAMs, so A_core is 33,000 um2 and the core
-is 257.0 by 128.5 um inside a die of 261.36 by 130.68 um. The integration
-notes give the margins and the die formula.
+The frozen netlist has 14,570.8 um2 of standard cells (scan flops counted)
+and 3,160.1 um2 of SRAMs, so A_core is 32,835 um2, and the core is 475 rows,
+256.5 by 128.25 um, inside a die of 261.36 by 130.68 um (34,154.5 um2).
+From the freeze on, the die and core are fixed figures in the floorplan
+settings and no longer follow the synthesized area, because the chip
+reserves that outline. The floorplan check fails if a new synthesis starts
+more than one point away from 54%. The integration notes give the margins.
 
 .. code-block:: text
 
@@ -199,7 +274,7 @@ notes give the margins and the die formula.
           |          | X  FB | FFT_A FFT_B | ERR  WGT |                     |
           |  CFR1    |  SRAM row, 42 um tall           |    adaptation      |
           |          +--------------------------------+    engine          |
-          |  CFR0       pulse store      predistorter      register file    |
+          |  CFR0   pulse store   DPD basis    control   DPD taps         |
     south +--tx_in--fb_in--clk--tx_out-----------AHB-------------test------+
 
 The SRAMs form one row flush with the north core edge, away from the pins.
@@ -207,6 +282,93 @@ Their pins are all on the west side, so neighbours are mirrored to face a
 shared channel. The streaming path runs from the transmit-in pins in the
 west through the two CFR stages and the predistorter to the transmit-out
 pins, and the register file and bridge sit in the east beside the AHB pins.
+
+Where the units sit
+^^^^^^^^^^^^^^^^^^^
+
+.. image:: images/units.png
+   :width: 600
+   :alt: cells of the final layout of run 12 coloured by unit, with the SRAM row and the pins
+
+Cells of the final layout of run 12 in the colour of their unit, drawn by
+``scripts/unit_picture.py`` (``make picture``). Grey cells are the clock
+tree and the buffers that repair added.
+
+The table gives each unit's standard-cell area, the area-weighted centroid of
+its cells and the band that holds the middle 80% of its cell centres, in um
+from the die's south-west corner, from the final layout of run 12
+(``scripts/report_units.tcl``). The 19,665 cells outside the units (13,417
+hold buffers, 4,144 repair and other buffers, 2,055 clock-tree cells and 49
+scan gates, 1,809 um2 in all) are spread over the whole core.
+
+==========  ==========  ===============  ===============  ===============
+Unit        Area um2    Centroid x, y    x, 10% to 90%    y, 10% to 90%
+==========  ==========  ===============  ===============  ===============
+u_input     41.0        39.7, 28.2       10.5 to 71.5     2.3 to 60.3
+u_cfr0      3,846.1     57.3, 34.8       13.6 to 104.8    8.2 to 59.5
+u_pulse     565.3       138.8, 21.5      106.6 to 173.3   5.0 to 35.8
+u_cfr1      3,818.0     96.0, 75.0       29.2 to 162.0    36.3 to 110.6
+u_dpd       2,360.7     179.7, 35.2      88.5 to 233.2    9.0 to 58.5
+u_output    16.9        96.1, 2.2        86.3 to 105.6    1.8 to 2.8
+u_capture   121.4       115.9, 78.6      82.8 to 172.9    64.1 to 114.9
+u_adapt     3,132.6     217.6, 90.2      189.0 to 249.2   59.3 to 120.0
+u_ctrl      135.0       181.1, 59.1      177.7 to 185.2   47.4 to 69.8
+u_bus       51.9        172.4, 23.6      158.0 to 182.4   3.6 to 67.1
+u_ahb       43.8        172.4, 2.9       141.2 to 187.9   1.8 to 4.5
+u_bridge    43.3        170.6, 6.7       140.5 to 184.0   2.6 to 12.6
+==========  ==========  ===============  ===============  ===============
+
+Placement follows the pins, the SRAM pins and the nets between units, which
+the same script counts through the added buffers:
+
+* u_input and u_output sit on their pins. The transmit-in and feedback pins
+  span x 2.4 to 72.1 um and the transmit-out pins x 77.4 to 111.2 um, and
+  every output register lies within 2.9 um of the edge. A tenth of the cells
+  of u_input lie more than 60 um from the edge, toward u_capture, which it
+  also feeds (34 nets).
+* u_cfr0 fills the south-west behind u_input, and u_cfr1 lies north of it,
+  up to the north edge west of the SRAM row (34 nets from u_cfr0 to u_cfr1).
+* u_pulse sits between the two stages in the south, since it sends its 31
+  complex taps (992 nets) to each of them.
+* u_capture sits under the west half of the SRAM row near its SRAMs X and FB
+  (74 pins each), between its sources u_cfr1 and u_input (34 nets each) and
+  u_adapt, which reads the captures (64 nets, and 32 pins on each capture
+  SRAM).
+* u_adapt takes the north-east, at the east end of the SRAM row that holds
+  its four SRAMs (138, 138, 110 and 58 pins). u_ctrl sits at its south-west
+  corner and drives 58 nets into it.
+* u_ahb, u_bridge and u_bus stand over the AHB pins (x 113.3 to 214.7 um).
+* u_dpd is split. Its basis generator lies at x 70 to 148 um and y 47 to
+  70 um beside u_cfr1, which feeds it (34 nets). Its two taps and its
+  coefficient banks lie at x 185 to 241 um in the south-east, next to
+  u_adapt and u_bus, which write the banks (42 and 40 nets into u_dpd). The
+  sketch above shows both parts.
+
+The transmit-out paths at SS in ``func``, from the same run:
+
+========================================  ===========  ========================================
+Path                                      Worst slack  Longest routed net on these paths
+========================================  ===========  ========================================
+output register to ``tx_out_tvalid``      +318.2 ps    12.0 um, output inverter to the pin
+output registers to ``tx_out_tdata``      +265.1 ps    42.8 um, ``tx_out_tdata[7]`` register to
+                                                       its output inverter
+into the output registers                 +240.9 ps    from the reset synchronizer; its nets
+                                                       were not measured
+into the output registers, from u_dpd     +513.6 ps    63.9 um, ``u_dpd.first_delay[21]`` to the
+                                                       ``out_first`` inverter
+========================================  ===========  ========================================
+
+No floorplan change is justified by these figures. Every path into a
+transmit-out port has at least 265 ps of slack. A region or guide that
+pulled the taps of u_dpd west would shorten the 63.9 um net, but the paths
+through it already have at least 513 ps of slack, so no measured figure
+would improve. The same holds for moving the transmit-out group east along
+the edge in its order, which would also have to push the AHB group east,
+since the groups already fill the edge. The worst ``func`` setup paths at
+SS (+10.2 ps in a u_cfr0 clock-gate enable, +15.7 ps in u_cfr1, +21.2 ps in
+the u_adapt multiplier) lie inside those units, and neither change would
+touch them. Global routing of run 12 left no overflow on any layer (M2 is
+the fullest, at 45.8%), so there is no congestion to relieve either.
 
 Port budgets
 ------------
