@@ -9,21 +9,22 @@ it.
 How the block was measured
 --------------------------
 
-Every figure names the run that gave it. Run 11 is the sign-off run of
-commit ``501b930``, on a build whose stages up to routing are run 10's
-(the record of run 11). The closure build of the frozen design will replace
-its figures, row by row, in the tables below.
+Every figure names the run that gave it. Run 12 is the closure build of the
+frozen design. A clean clone of the repository was built with
+``make signoff`` through every stage, from synthesis to the ECO and the
+views, and signed off at commit ``59f0b3f`` (the record of run 12).
 
 The figures come from three sources:
 
-* sign-off's report of run 11, which extracts each corner on its own and
+* sign-off's report of run 12, which extracts each corner on its own and
   gives power, IR drop, the clock checks, routing and the testbench's
   figures,
-* ``scripts/report_clocks.tcl`` on run 11's final database with the flow's
+* ``scripts/report_clocks.tcl`` on run 12's final database with the flow's
   parasitics (``6_final.spef``), one corner and one mode a session, for
   insertion delay, port registers and the worst slack of each port group
   (where sign-off reports the same path, the two agree to 0.1 ps),
-* ``scripts/report_chains.tcl`` on the final database, for the scan chains.
+* ``scripts/report_chains.tcl`` on run 12's final database, for the scan
+  chains.
 
 .. code-block:: sh
 
@@ -48,18 +49,18 @@ the die's south-west corner.
 =============================  ============================================  ===
 Quantity                       Value                                         Run
 =============================  ============================================  ===
-die                            261.360 x 130.680 um, 34,154.5 um2            11
-core                           (2.430, 1.350) to (258.930, 129.600) um,      11
+die                            261.360 x 130.680 um, 34,154.5 um2            12
+core                           (2.430, 1.350) to (258.930, 129.600) um,      12
                                256.500 x 128.250 um, 32,896.1 um2
-rows                           475 of 0.270 um, site 0.054 um                11
-margins to the die edge        west and east 2.430 um, south 1.350 um,       11
+rows                           475 of 0.270 um, site 0.054 um                12
+margins to the die edge        west and east 2.430 um, south 1.350 um,       12
                                north 1.080 um
-starting utilization           53.90%                                        11
-placed cells after routing     113,285, 58.9% of the core                    11
+starting utilization           53.90%                                        12
+placed cells after routing     114,367, 58.6% of the core                    12
 =============================  ============================================  ===
 
 These figures come from the 54% starting utilization of the frozen netlist.
-The synthesized cell area (14,570.8 um2 on run 11, every plain flop counted
+The synthesized cell area (14,570.8 um2 on run 12, every plain flop counted
 at the area of its scan twin) and the six SRAMs (3,160.1 um2) divided by
 0.54 give 32,835 um2, and the nearest 2:1 core with a whole number of rows
 has 475 rows. The south margin of five rows puts the SRAM pins, which are
@@ -75,17 +76,17 @@ final database.
 ===========================  ===============  ================  ===========  ===========  ===
 Instance                     Macro            Size (um)         x, y (um)    Orientation  Run
 ===========================  ===============  ================  ===========  ===========  ===
-u_capture.u_ram_x.u_macro    fakeram7_256x32  8.360 x 42.000    66.582,      MY, pins     11
+u_capture.u_ram_x.u_macro    fakeram7_256x32  8.360 x 42.000    66.582,      MY, pins     12
                                                                 87.600       east
-u_capture.u_ram_fb.u_macro   fakeram7_256x32  8.360 x 42.000    86.994,      R0, pins     11
+u_capture.u_ram_fb.u_macro   fakeram7_256x32  8.360 x 42.000    86.994,      R0, pins     12
                                                                 87.600       west
-u_adapt.u_ram_fft_a.u_macro  fakeram_256x64   16.720 x 42.000   99.360,      MY, pins     11
+u_adapt.u_ram_fft_a.u_macro  fakeram_256x64   16.720 x 42.000   99.360,      MY, pins     12
                                                                 87.600       east
-u_adapt.u_ram_fft_b.u_macro  fakeram_256x64   16.720 x 42.000   128.088,     R0, pins     11
+u_adapt.u_ram_fft_b.u_macro  fakeram_256x64   16.720 x 42.000   128.088,     R0, pins     12
                                                                 87.600       west
-u_adapt.u_ram_err.u_macro    fakeram_256x64   16.720 x 42.000   148.824,     MY, pins     11
+u_adapt.u_ram_err.u_macro    fakeram_256x64   16.720 x 42.000   148.824,     MY, pins     12
                                                                 87.600       east
-u_adapt.u_ram_wgt.u_macro    fakeram7_256x32  8.360 x 42.000    177.552,     R0, pins     11
+u_adapt.u_ram_wgt.u_macro    fakeram7_256x32  8.360 x 42.000    177.552,     R0, pins     12
                                                                 87.600       west
 ===========================  ===============  ================  ===========  ===========  ===
 
@@ -93,11 +94,11 @@ Each SRAM has a 2.0 um halo, and placement is blocked over the SRAM and its
 halo, tap rows included. The SRAMs obstruct M1 to M4, and the block's M5
 straps run over them to their M4 rails.
 
-Nothing of the block lies above M7. In run 11 sign-off's routing check found
+Nothing of the block lies above M7. In run 12 sign-off's routing check found
 no signal or supply net above M7 and no wire on M8 or M9. The abstract
 (``kolwezi_dpd.lef``) has its pins on M5 and M7 and obstructs M1 to M7 from
-x = 2.389 to 258.930 um and y = 0 to 130.271 um, so M8 and M9 are free over
-the whole block.
+x = 2.389 to 258.930 um and y = 0 to 130.259 um (run 12), so M8 and M9 are
+free over the whole block.
 
 Pins
 ----
@@ -107,7 +108,7 @@ All 232 signal pins are on the south edge, on M5, 0.024 um wide and
 the order of the data flow: transmit in, feedback, core clock and reset,
 transmit out, AHB, then test. The pins are 1.056 um apart (22 M5 tracks)
 with one empty slot between groups, from ``tx_in_tvalid`` at x = 2.412 um
-to ``scan_out[15]`` at x = 251.628 um (pin centres, run 11). ``clk`` is at
+to ``scan_out[15]`` at x = 251.628 um (pin centres, run 12). ``clk`` is at
 74.220 um and ``hclk`` at 113.292 um. The crest-factor stages sit above the
 transmit-in pins, the predistorter ends above the transmit-out pins, and
 the register file and bridge sit above the AHB pins.
@@ -134,7 +135,7 @@ The block has one supply pair, VDD and VSS. Its supply pins are its M7
 straps, 24 a net, 0.544 um wide and 10.8 um apart, over the core height
 (y = 1.341 to 129.609 um). VSS straps are centred at x = 4.430 + 10.8k um
 and VDD straps 1.088 um east of them, at x = 5.518 + 10.8k um, for k = 0 to
-23 (run 11).
+23 (run 12).
 
 =====  ==========  ========  ========  ===========================================
 Layer  Direction   Width     Pitch     Use
@@ -164,15 +165,15 @@ what their typical views give. Glitch power is left out.
 =================================  ==============================  ========  ===
 Quantity                           Value                           Estimate  Run
 =================================  ==============================  ========  ===
-power on the workload, TT          45.8 mW                         yes       11
-cells and SRAMs from Liberty       33.8 mW (internal 23.6,         yes       11
-                                   switching 9.3, leakage 0.9)
-added for the SRAMs                12.0 mW                         yes       11
-SRAMs' share                       18.0 mW, 39% (12.0 added,       yes       11
+power on the workload, TT          45.7 mW                         yes       12
+cells and SRAMs from Liberty       33.7 mW (internal 23.5,         yes       12
+                                   switching 9.2, leakage 0.9)
+added for the SRAMs                12.0 mW                         yes       12
+SRAMs' share                       18.0 mW, 39% (12.0 added,       yes       12
                                    6.0 from their views)
-clock network                      7.7 mW                          no        11
-static IR drop, VDD                0.59%, 4.14 mV                  yes       11
-static IR drop, VSS                0.65%, 4.58 mV                  yes       11
+clock network                      7.6 mW                          no        12
+static IR drop, VDD                0.59%, 4.14 mV                  yes       12
+static IR drop, VSS                0.65%, 4.56 mV                  yes       12
 =================================  ==============================  ========  ===
 
 The limit is 3% per rail. The worst drop on both rails is at
@@ -210,23 +211,23 @@ those on paths from and to ports with a budget. Times in ps, from
 Clock  Corner  Mean   Flip-flops         Spread  Port registers  Port regs  SRAM clock pins  Run
                                                                  from mean  (estimate)
 =====  ======  =====  =================  ======  ==============  =========  ===============  ===
-clk    SS      579.2  535.3 to 623.6     88.4    553.1 to 577.9  26.1       576.2 to 637.6   11
-clk    FF      341.3  316.1 to 361.9     45.8    322.5 to 349.6  18.8       322.6 to 366.8   11
-hclk   SS      641.6  631.4 to 658.0     26.5    631.4 to 658.0  16.4                        11
-hclk   FF      368.0  362.8 to 377.5     14.7    362.8 to 377.5  9.5                         11
+clk    SS      552.4  529.4 to 583.9     54.5    535.9 to 547.7  16.4       586.1 to 605.6   12
+clk    FF      326.3  305.8 to 341.9     36.1    316.6 to 333.5  9.8        334.7 to 352.8   12
+hclk   SS      636.5  630.1 to 643.0     12.8    630.1 to 643.0  6.4                         12
+hclk   FF      364.2  361.8 to 367.9     6.1     361.8 to 367.9  3.8                         12
 =====  ======  =====  =================  ======  ==============  =========  ===============  ===
 
-clk reaches 13,836 flip-flops and 110 of them are port registers. hclk
+clk reaches 13,835 flip-flops and 110 of them are port registers. hclk
 reaches 88 flip-flops, all of them port registers, and the scan lockup
-latch, whose arrival (744.0 ps at SS, 387.9 ps at FF) counts in the hclk
+latch, whose arrival (722.4 ps at SS, 378.0 ps at FF) counts in the hclk
 mean. Sign-off's clock check agrees with these figures and gives a
-clock-pin slew of 36.1 ps at TT (limit 60 ps, run 11).
+clock-pin slew of 49.9 ps at TT (limit 60 ps, run 12).
 
 A top that times the block from its Liberty views needs no figure from this
 table, since the views count the block's own tree in their arcs from
 ``clk`` and ``hclk``. A top that balances its tree by hand should treat each
 clock pin as a sink with the mean insertion delay above (for ``clk``,
-579.2 ps at SS and 341.3 ps at FF), so that its registers that exchange
+552.4 ps at SS and 326.3 ps at FF), so that its registers that exchange
 data with the block see the same edge as the block's mean register. The
 port registers' distance from that mean is already inside the block's
 margins below.
@@ -257,31 +258,32 @@ input group and to each output group, in ps, from ``report_clocks.tcl``:
 ===========================  =====  =========  =========  =========  =========  ===
 Ports                        Mode   Setup SS   Setup FF   Hold SS    Hold FF    Run
 ===========================  =====  =========  =========  =========  =========  ===
-``tx_in_*``                  func   +40.4      +270.0     +64.2      +18.4      11
-``fb_in_*``                  func   +96.9      +275.1     +39.0      +12.3      11
-AHB inputs with ``hresetn``  func   +1,825.3   +2,089.5   +58.4      +16.4      11
-``tx_out_*``                 func   +314.4     +390.1     +103.0     +55.8      11
-AHB outputs with ``irq``     func   +2,098.2   +2,219.2   +104.9     +49.2      11
-``rst_n`` (recovery)         func   +761.7     +889.8     not timed  not timed  11
-``scan_en``                  shift  +1,583.3   +1,777.7   +69.6      +26.4      11
-``scan_in``                  shift  +5,493.1   +5,670.9   +16.2      +14.3      11
-``scan_out``                 shift  +1,583.3   +1,777.7   +165.5     +86.8      11
-every other port             shift  +4,992.9   +5,393.7   +39.0      +12.3      11
+``tx_in_*``                  func   +32.8      +274.5     +53.2      +12.8      12
+``fb_in_*``                  func   +155.1     +328.8     +45.2      +12.2      12
+AHB inputs with ``hresetn``  func   +1,819.1   +2,099.4   +56.9      +16.3      12
+``tx_out_*``                 func   +266.5     +363.2     +104.0     +56.1      12
+AHB outputs with ``irq``     func   +2,151.5   +2,246.6   +96.9      +46.7      12
+``rst_n`` (recovery)         func   +782.0     +895.1     not timed  not timed  12
+``scan_en``                  shift  +1,628.9   +1,802.2   +58.3      +36.5      12
+``scan_in``                  shift  +5,539.4   +5,696.4   +49.6      +10.8      12
+``scan_out``                 shift  +1,628.9   +1,802.2   +154.9     +79.0      12
+every other port             shift  +5,020.5   +5,437.7   +45.2      +12.2      12
 ===========================  =====  =========  =========  =========  =========  ===
 
 The worst setup path from ``tx_in_*`` at SS is ``tx_in_tvalid`` to
-``u_input.x_data[6]_reg``, and the worst setup to ``scan_out`` is the path
+``u_input.x_data[13]_reg``, and the worst setup to ``scan_out`` is the path
 from ``scan_en`` through the output gate. ``scan_in``, ``scan_en`` and
 ``scan_out`` have no timed path in ``func``.
 
-Hold between the block's own registers is +8.1 ps at SS and +4.6 ps at FF,
-in both modes (run 11, the same as sign-off). A top that times the block
-flat, with its own extraction and clock, can see hold inside the block 4 to
-6 ps worse than the block alone, so run 11's +4.6 ps at FF is not enough
-for that. Run 11's ECO repaired hold to 8 ps. The flow's ECO now repairs it
-to 12 ps, so that about 8 ps should remain at sign-off, and the closure
-build will give the figure. A top that uses the Liberty views sees only the
-port paths.
+Hold between the block's own registers is +9.0 ps at SS and +3.8 ps at FF,
+in both modes (run 12, the same as sign-off). Run 12's +3.8 ps at FF is
+below the 4 to 6 ps of hold that a top can lose inside the block when it
+times the block flat, with its own extraction and clock. Such a top can
+therefore find hold violations inside the block at FF and must repair them
+itself. The ECO's 12 ps target was not kept. The ECO of run 12 repaired
+hold to +12.0 ps, but then routed the whole block again, and the new wires
+took the margin down to +3.8 ps (the record of run 12). A top that uses the
+Liberty views sees only the port paths.
 
 Resets
 ------
@@ -325,18 +327,16 @@ through another, so with ``scan_en`` at 0 the scan inputs are ignored and
 =====================  ============================  ==========  ======================================  ===
 Chains                 Ports                         Flip-flops  Clocks, from scan in                    Run
 =====================  ============================  ==========  ======================================  ===
-0 to 8, 10 to 12       ``scan_in[i]``,               870 each    clk                                     11
+0 to 8, 10 to 12       ``scan_in[i]``,               870 each    clk                                     12
                        ``scan_out[i]``
-9                      ``scan_in[9]``,               870         hclk 85, lockup latch, clk 785          11
+9                      ``scan_in[9]``,               870         hclk 85, lockup latch, clk 785          12
                        ``scan_out[9]``
-13 to 15               ``scan_in[i]``,               869 each    clk                                     11
+13 to 15               ``scan_in[i]``,               869 each    clk                                     12
                        ``scan_out[i]``
 =====================  ============================  ==========  ======================================  ===
 
-The chains hold 13,917 flip-flops. One more scan flop,
-``u_cfr1.u_scaler.u_ratio.partials[5]_reg_copy1``, is a copy of a chain-3
-register made for fanout. It takes its original's scan input and so shifts
-the same bit beside the chain. The tester shifts at 100 MHz with
+The chains hold 13,917 flip-flops, and no scan flop lies off them, since
+run 12 copied no register for fanout. The tester shifts at 100 MHz with
 ``test_mode`` and ``scan_en`` at 1, and drives ``clk`` and ``hclk`` both at
 10 ns and in phase, because chain 9 runs from ``hclk`` flops into ``clk``
 flops. The ``shift`` mode leaves ``scan_en`` free, so capture cycles at
@@ -347,26 +347,27 @@ the last ``hclk`` flop of chain 9 and its first ``clk`` flop. It is
 transparent while ``hclk`` is low, so it passes the last ``hclk`` bit half a
 cycle after the rising edge and holds it through the next one. The ``clk``
 flop after it then has half a shift cycle of hold margin against any skew
-between the two trees (+5,131.1 ps at SS and +5,009.7 ps at FF in sign-off's
-timing of run 11). The latch takes no shift cycle, so chain 9 is 870 shifts
+between the two trees (+5,148.5 ps at SS and +5,031.5 ps at FF in sign-off's
+timing of run 12). The latch takes no shift cycle, so chain 9 is 870 shifts
 long.
 
 Latency, throughput and update time
 -----------------------------------
 
-The testbench's workload run prints these figures. On the RTL they come
-from sign-off's testbench run, and on the final netlist from its gate-level
-runs (cells without delay, three random starts and all ones, all equal). A
-simulation of the routed netlist with delays has not been run.
+The testbench's workload run prints these figures, and they are read from
+sign-off's bench and gate-level logs of run 12. The gate-level runs of the
+final netlist use cells without delay, with three random starts and all
+ones, and all four give the same figures. A simulation of the routed
+netlist with delays has not been run.
 
 =====================================  ==================  =======  =============  ===
 Figure                                 Specification       RTL      Final netlist  Run
 =====================================  ==================  =======  =============  ===
-input-to-output latency                fixed, <= 200       181      181            11
+input-to-output latency                fixed, <= 200       181      181            12
                                        cycles
-throughput                             250 Msps            250.000  250.000        11
-update after a capture, two taps       <= 18,000 cycles    16,640   16,640         11
-memory taps                            2 to 4              2        2              11
+throughput                             250 Msps            250.000  250.000        12
+update after a capture, two taps       <= 18,000 cycles    16,640   16,640         12
+memory taps                            2 to 4              2        2              12
 =====================================  ==================  =======  =============  ===
 
 At 1.0 GHz the latency is 181 ns and the update 16.64 us. A valid must

@@ -12,6 +12,8 @@ and area are at placement. Run 09 built nothing: its figures are the flow's
 own timing of run 08's final database, which its probes read. Run 10 is the
 whole ``make signoff`` from a clean checkout (flow files of ``c637a49``);
 run 11 redid its final stage, ECO and sign-off with the ECO's new margin.
+Run 12 is the closure build of the frozen design from a clean clone (flow
+files of ``253cc14``, sign-off at ``59f0b3f``).
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -27,4 +29,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 09   36d3f0f  probes     +21.0     0         -12.5 FF   not run   not run  112,707  58.8%  16,061.3    09_rtl_cause_and_eco
 10   028340e  sign-off   +9.0      0         -0.3 FF    0         0        113,008  58.9%  16,082.9    10_clean_build
 11   501b930  sign-off   +9.0      0         +4.6 FF    0         0        113,285  58.9%  16,103.1    11_eco_margin
+12   59f0b3f  sign-off   +10.2     0         +3.8 FF    0         0        114,367  58.6%  15,986.2    12_closure
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
