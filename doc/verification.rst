@@ -74,6 +74,14 @@ cycles, no difference in 64 random runs), with gatesim 24 of 24, equiv 6 of
 6, structure 7 of 7 and crossings 12 of 12; coverage was 99.8% of lines and
 99.7% of branches, mutants 30 of 30 and 18 of 20 in control.
 
+On run 12, the closure build of the frozen design from a clean clone, rtl
+passed 7 of 7 (17 of 43,055 compare points on 20,000 random cycles), with
+gatesim 24 of 24 (the workload's ``FIGURE latency_cycles 181`` on the
+synthesized and the final netlist from all four starts, as on the RTL),
+equiv 6 of 6, structure 7 of 7, crossings 12 of 12, bench 16 of 16,
+coverage 99.8% of lines and 99.7% of branches, and mutants 30 of 30 and 18
+of 20 in control. CI now runs coverage with the bench and mutants.
+
 gatesim first could not run at all: both netlists had one escaped port a
 bit, and the bench connects the RTL's buses. Synthesis now also writes the
 netlist with bus ports (``1_synth_ports.v``), and ``flow/names.tcl`` gives
@@ -111,9 +119,10 @@ catch. Neither the design nor the draw was changed for them.
 Weaknesses
 ----------
 
-* The scan enable reaches its 13,900 loads through a long chain of repair
-  buffers rather than a designed tree; shift timing still has 1.6 ns to
-  spare at 100 MHz.
+* The scan enable has no designed tree: repair buffers it. In run 12 it
+  reaches its 14,206 loads through 432 buffers in 14 levels, with 4.8 ns of
+  setup to spare at 100 MHz and a worst slew 10 ps under the libraries'
+  limit (the specification's section on the scan enable).
 * The clock-tree stage's branch balancing did not converge: its last passes
   each padded eight buffers again (record of run 04 in ``runs/``).
 * The crossings of the S1 and S2 review cases are races that zero-delay
