@@ -240,6 +240,22 @@ Other figures of the run:
   of 20 in control (survivors 91 and 106).
 * SLVT 6.3% of the standard cells (own check).
 
+Release run
+-----------
+
+``signoff run signoff/kolwezi_dpd.toml --release -j 12 --out
+build/signoff/release`` on the same build, in a clone of ``e39481a`` that
+has the lock folder beside it (1,634 s, 11.6 GB):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kolwezi_dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal the closure run's (setup +10.2 ps, hold +3.8 ps, 45.7 mW).
+
 What was not done
 -----------------
 
