@@ -20,7 +20,7 @@ OPENROAD ?= openroad
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 .PHONY: all synth floorplan global-place place check-floorplan test-check-floorplan test-check-floorplan-routed clean FORCE \
-	model-test bench early ci signoff own-checks picture
+	model-test bench early ci signoff own-checks picture formal
 .DELETE_ON_ERROR:
 
 all: place
@@ -167,6 +167,13 @@ ci:
 # the whole sign-off on the final layout, then the targets it does not measure
 own-checks: $(BUILD)/views.done $(HANDOFF)/manifest.txt
 	scripts/own_checks.sh
+
+# Equivalence proofs of the mutants that no test can catch, then the same
+# proofs on bad inputs, which must fail. The longest task, mutant 91's basis,
+# took 9 and 20 minutes in two runs.
+formal:
+	FORMAL_JOBS=6 tests/formal/run.sh $(BUILD)/formal good
+	FORMAL_JOBS=6 tests/formal/run.sh $(BUILD)/formal bad
 
 # Both run even when the first fails, so every miss of a run is listed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
