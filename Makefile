@@ -170,7 +170,7 @@ own-checks: $(BUILD)/views.done $(HANDOFF)/manifest.txt
 
 # Equivalence proofs of the mutants that no test can catch, then the same
 # proofs on bad inputs, which must fail. The longest task, mutant 91's basis,
-# took 9 and 20 minutes in two runs.
+# took 9 minutes, and 20 on an earlier form of its harness.
 formal:
 	FORMAL_JOBS=6 tests/formal/run.sh $(BUILD)/formal good
 	FORMAL_JOBS=6 tests/formal/run.sh $(BUILD)/formal bad

@@ -100,21 +100,126 @@ of the routed database: on the final database of run 06 the check failed
 with ``MISS  1 wires or vias lie above M7``, as it should. The moved-pin
 case still fails as it should.
 
-Surviving mutants
------------------
+Mutants that no test can catch
+------------------------------
 
-Two control-logic mutants of sign-off's default draw survive:
+Two control-logic mutants of sign-off's default draw are never caught by
+the testbench:
 
 * 91, ``rtl/cfr_subtractor.sv`` line 25: ``u_cfr1.u_subtractor.output_strobe_low``
   stuck at 1.
 * 106, ``rtl/input_stage.sv`` line 86: ``u_input.slot_start`` stuck at 1 as
   the condition that loads ``u_input.x_data``.
 
-A differential simulation of each mutant against the original design, over
-random streams with cut and shortened slots, showed no difference at any
-port. That bench was a one-off probe and is not committed, and a simulation
-is no proof: both stay listed here as mutants that the testbench does not
-catch. Neither the design nor the draw was changed for them.
+Both are equivalent to the design at the ports: from a start of zeros, as
+sign-off's own mutant proofs take it, no input sequence tells either one
+apart from the original. A miter of the whole block is far beyond the
+solvers, so each proof is split into three SBY tasks on a few units, and
+the steps between the tasks are read from the RTL. ``make formal`` runs the
+six tasks, then each of them again on a bad input, where it must fail.
+``tests/formal/run.sh`` writes the mutated modules with ``sed``, reads each
+task's verdict from SBY's status file, and counts a task that errors, times
+out (one hour) or gives no verdict as a failure.
+
+With mutant 91 the low half of u_cfr1's output register loads in every
+cycle instead of once a slot.
+
+=======  =====================================  ======================
+Task     Claim                                  Engine
+=======  =====================================  ======================
+stage    u_cfr1 beside the mutated subtractor,  k-induction on z3
+         with the pulse parts cut to free       (depth 4), abc pdr
+         inputs: ``out_valid`` and the upper
+         half agree in every cycle, the lower
+         half in every cycle but one in which
+         marker 78 is set and ``out_first`` is
+         not (the last cycle of a slot that
+         is longer than one cycle)
+stream   From the ports through the input       abc pdr
+         stage and both CFR stages, marker 78
+         of u_cfr1 never closes two
+         consecutive slots of one to three
+         cycles
+basis    Under the markers that stream allows,  abc pdr
+         ``dpd_basis`` gives the same b1, b3
+         and b5 in every cycle whatever its
+         input's lower half holds in the
+         cycles that stage leaves open
+=======  =====================================  ======================
+
+The steps read from the RTL are these. u_cfr1's output reaches only u_dpd
+and u_capture. In u_dpd the sample feeds only ``u_basis``, and u_capture
+takes it only when ``x_first`` is set (``x_take``), which is never a cycle
+that stage leaves open.
+
+With mutant 106 the input stage's ``x_data`` holds a sample for the first
+cycle of its slot and is 0 for the rest of it.
+
+=======  =====================================  ======================
+Task     Claim                                  Engine
+=======  =====================================  ======================
+input    Every output of the mutated input      abc pdr
+         stage agrees with the original's but
+         ``x_data``, which is the original's
+         while ``x_first`` is set and 0 after
+front    u_cfr0 beside a copy of its input      abc pdr
+         registers, peak detector and peak
+         scaler fed the mutant's sample: the
+         copy's sample agrees when the slot
+         registers load it, its peak in every
+         cycle, and its peak error in cycle 10
+         of a slot
+loads    From the ports through the input       abc pdr
+         stage and u_cfr0, a pulse generator
+         loads the peak error only in cycle 10
+         of a slot
+=======  =====================================  ======================
+
+The steps read from the RTL are these. The input stage's sample reaches
+only u_cfr0, where it loads only ``square_data`` and ``split_data``. The
+slot registers load only at ``first_delay[1]``, so the copy may take the
+stage's own ``slot_data``. A pulse generator reads ``error_i`` and
+``error_q`` only under its three load strobes (``start_error_low``,
+``start_error_high``, ``start_operand``). Since the peak agrees in every
+cycle, the allocator grants alike and the generators load in the same
+cycles, which loads puts in cycle 10, where front makes the errors agree.
+
+The bad inputs, each of which must fail:
+
+==========  ======================================================
+Task        Bad input
+==========  ======================================================
+stage       ``output_strobe_high`` stuck at 1 in place of mutant 91
+stream      the check also counts slots of four cycles
+basis       the lower half differs in the first cycle of a slot
+input       ``x_valid`` loaded in every cycle in place of mutant 106
+front       the copy sees the sample in the second cycle of a slot
+loads       the loads claimed in cycle 9 (z3 finds the
+            counterexample, pdr not in good time)
+==========  ======================================================
+
+``make formal`` on commit ``dd68dbe`` gave ``FORMAL PASS`` for both sets:
+
+========  =============  ===========  ==============  ===========
+Task      Mutant         Time         Bad input       Time
+========  =============  ===========  ==============  ===========
+stream    PASS           3 s          FAIL            7 s
+stage     PASS           3 s          FAIL            45 s
+basis     PASS           516 s        FAIL            25 s
+input     PASS           0 s          FAIL            0 s
+front     PASS           56 s         FAIL            6 s
+loads     PASS           4 s          FAIL            3 s
+========  =============  ===========  ==============  ===========
+
+The basis task took 1,235 s on its harness as it stood before the bad case
+was added, so its time follows small changes in the netlist.
+
+Both mutants are therefore listed as equivalent. Sign-off's mutants check
+still counts them as survivors, since its own proof gives up after about a
+minute, and its bars pass with them (30 of 30, 18 of 20 in control logic).
+The steps between the tasks rest on reading the RTL, and every task starts
+from zeros, so a mutant that shows only from some other power-up state is
+not covered.
 
 Weaknesses
 ----------
