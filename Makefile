@@ -98,13 +98,14 @@ test-check-floorplan-routed: $(BUILD)/views.done
 	tests/cases/check_floorplan_raised_wire.sh $(BUILD)/6_final.odb
 
 # cells of the final layout by unit, for the floorplan chapter and the README
-picture: $(BUILD)/eco.done
+picture: $(BUILD)/eco_vt.done
 	$(OPENROAD) -python -exit scripts/unit_picture.py $(BUILD)/6_final.odb doc/images/units.png
 
 clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include flow/eco_vt.mk
 include flow/handoff.mk
 
 # model, sign-off of the sources and bench, and the flow through global placement

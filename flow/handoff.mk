@@ -1,7 +1,7 @@
 # Hand-off of the hard macro to the chip's top level, in build/handoff
 #
-# Included by the Makefile after flow/backend.mk, whose final database after
-# the ECO and views it collects. The LEF and the SS and FF Liberty are also
+# Included by the Makefile after flow/backend.mk and flow/eco_vt.mk, whose
+# final database and views it collects. The LEF and the SS and FF Liberty are also
 # committed under handoff/, where sign-off compares them with the build.
 
 HANDOFF := build/handoff
@@ -28,7 +28,7 @@ HANDOFF_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
 RUN_NAME ?=
 
 # stage inputs
-PIN_TABLE_INPUTS := $(BUILD)/eco.stamp scripts/pin_table.tcl flow/settings.tcl
+PIN_TABLE_INPUTS := $(BUILD)/eco_vt.stamp scripts/pin_table.tcl flow/settings.tcl
 HANDOFF_INPUTS := $(BUILD)/views.stamp constraints/func.sdc constraints/shift.sdc flow/handoff.mk
 
 $(BUILD)/pin_table.stamp: $(PIN_TABLE_INPUTS) FORCE
@@ -40,7 +40,7 @@ $(BUILD)/handoff.stamp: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS),git rev-parse HEAD; git status --porcelain)
 
 # stages
-$(HANDOFF)/$(DESIGN)_pins.rst: $(BUILD)/pin_table.stamp $(BUILD)/eco.done
+$(HANDOFF)/$(DESIGN)_pins.rst: $(BUILD)/pin_table.stamp $(BUILD)/eco_vt.done
 	@mkdir -p $(LOGS) $(HANDOFF)
 	DATABASE=$(BUILD)/6_final.odb OUTPUT=$@ RUN_NAME="$(RUN_NAME)" \
 		$(OPENROAD) -no_init -exit scripts/pin_table.tcl > $(LOGS)/handoff_pins.log 2>&1 || { tail -20 $(LOGS)/handoff_pins.log; exit 1; }
