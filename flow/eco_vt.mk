@@ -27,6 +27,10 @@ $(BUILD)/eco_vt.done: $(BUILD)/eco_vt.stamp $(BUILD)/6_eco.odb
 		$(OPENROAD) -no_init -exit flow/eco_vt.tcl > $(LOGS)/6_eco_vt.log 2>&1 || { tail -20 $(LOGS)/6_eco_vt.log; exit 1; }
 	BUILD_DIR=$(BUILD) $(TIME) -o $(LOGS)/6_final_eco_vt.time \
 		$(OPENROAD) -no_init -exit flow/final.tcl > $(LOGS)/6_final_eco_vt.log 2>&1 || { tail -20 $(LOGS)/6_final_eco_vt.log; exit 1; }
+	@# The ECO's rule depends on 6_final.gds, which the final stage has just
+	@# written again: its time is set back to the ECO's, so that make does not
+	@# take the ECO for stale and run it again.
+	touch -r $(BUILD)/eco.done $(BUILD)/6_final.gds
 	@head -1 $(BUILD)/reports/6_eco_vt.txt
 	@cat $(BUILD)/reports/6_final.txt
 	@touch $@
