@@ -13,7 +13,9 @@ own timing of run 08's final database, which its probes read. Run 10 is the
 whole ``make signoff`` from a clean checkout (flow files of ``c637a49``);
 run 11 redid its final stage, ECO and sign-off with the ECO's new margin.
 Run 12 is the closure build of the frozen design from a clean clone (flow
-files of ``253cc14``, sign-off at ``59f0b3f``).
+files of ``253cc14``, sign-off at ``59f0b3f``). Run 13 took run 12's
+build, added the hold ECO by threshold flavour after the ECO and signed off
+at ``29f0e2f``.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -30,4 +32,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 10   028340e  sign-off   +9.0      0         -0.3 FF    0         0        113,008  58.9%  16,082.9    10_clean_build
 11   501b930  sign-off   +9.0      0         +4.6 FF    0         0        113,285  58.9%  16,103.1    11_eco_margin
 12   59f0b3f  sign-off   +10.2     0         +3.8 FF    0         0        114,367  58.6%  15,986.2    12_closure
+13   29f0e2f  sign-off   +10.2     0         +7.8 FF    0         0        114,367  58.6%  15,986.2    13_hold_flavours
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================

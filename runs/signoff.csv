@@ -8,10 +8,10 @@ kolwezi_dpd,core_area_um2,32896.1
 kolwezi_dpd,die_area_um2,34154.5
 kolwezi_dpd,excepted_endpoints,170
 kolwezi_dpd,exceptions,9
-kolwezi_dpd,hold_slack_ns,0.003804
+kolwezi_dpd,hold_slack_ns,0.007762
 kolwezi_dpd,max_delays_ns,1
 kolwezi_dpd,period_ns,1
-kolwezi_dpd,power_mw,45.6991
+kolwezi_dpd,power_mw,45.6983
 kolwezi_dpd,setup_slack_ns,0.010231
 kolwezi_dpd,synth_cells,100155
 kolwezi_dpd,timed_endpoints,71173
