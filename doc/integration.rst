@@ -12,12 +12,16 @@ How the block was measured
 Every figure names the run that gave it. Run 12 is the closure build of the
 frozen design. A clean clone of the repository was built with
 ``make signoff`` through every stage, from synthesis to the ECO and the
-views, and signed off at commit ``59f0b3f`` (the record of run 12).
+views, and signed off at commit ``59f0b3f`` (the record of run 12). Run 13
+took that build, gave 26 registers a slower threshold flavour after the ECO
+and signed off at ``29f0e2f``. The swap moves no cell and no wire, so the
+outline, pins, power grid and scan chains below are run 12's, and the
+timing figures are named by run.
 
 The figures come from three sources:
 
-* sign-off's report of run 12, which extracts each corner on its own and
-  gives power, IR drop, the clock checks, routing and the testbench's
+* sign-off's reports of runs 12 and 13, which extract each corner on its
+  own and give power, IR drop, the clock checks, routing and the testbench's
   figures,
 * ``scripts/report_clocks.tcl`` on run 12's final database with the flow's
   parasitics (``6_final.spef``), one corner and one mode a session, for
@@ -275,15 +279,16 @@ The worst setup path from ``tx_in_*`` at SS is ``tx_in_tvalid`` to
 from ``scan_en`` through the output gate. ``scan_in``, ``scan_en`` and
 ``scan_out`` have no timed path in ``func``.
 
-Hold between the block's own registers is +9.0 ps at SS and +3.8 ps at FF,
-in both modes (run 12, the same as sign-off). Run 12's +3.8 ps at FF is
-below the 4 to 6 ps of hold that a top can lose inside the block when it
-times the block flat, with its own extraction and clock. Such a top can
-therefore find hold violations inside the block at FF and must repair them
-itself. The ECO's 12 ps target was not kept. The ECO of run 12 repaired
-hold to +12.0 ps, but then routed the whole block again, and the new wires
-took the margin down to +3.8 ps (the record of run 12). A top that uses the
-Liberty views sees only the port paths.
+Hold between the block's own registers is +9.0 ps at SS, +12.7 ps at TT
+and +7.8 ps at FF, in both modes (sign-off, run 13). A top that times the
+block flat, with its own extraction and clock, can see hold inside the
+block 4 to 6 ps worse than the block alone, and +7.8 ps leaves room for
+that. Run 12 had only +3.8 ps at FF, because its ECO repaired hold to
++12.0 ps on the old wires and then routed the whole block again. In run 13
+the 26 registers that launch the shortest hold paths were given the RVT
+flavour of the same cell after the ECO, with no cell moved and no wire
+changed (the record of run 13). A top that uses the Liberty views sees
+only the port paths.
 
 Resets
 ------

@@ -82,6 +82,12 @@ equiv 6 of 6, structure 7 of 7, crossings 12 of 12, bench 16 of 16,
 coverage 99.8% of lines and 99.7% of branches, and mutants 30 of 30 and 18
 of 20 in control. CI now runs coverage with the bench and mutants.
 
+Run 13, which changed the threshold flavour of 26 registers after the ECO,
+gave the same: rtl 7 of 7 (17 of 43,055 compare points on random cycles),
+gatesim 24 of 24 (latency 181 on both netlists from all four starts),
+equiv 6 of 6, structure 7 of 7, crossings 12 of 12, bench 16 of 16,
+coverage 99.8% and 99.7%, and mutants 30 of 30 and 18 of 20.
+
 gatesim first could not run at all: both netlists had one escaped port a
 bit, and the bench connects the RTL's buses. Synthesis now also writes the
 netlist with bus ports (``1_synth_ports.v``), and ``flow/names.tcl`` gives

@@ -1,5 +1,5 @@
 Run 13: hold at the fast corner by threshold flavour, after the ECO
-==================================================================
+===================================================================
 
 Run 12 signed off with +3.8 ps of hold at FF between the block's own
 registers. A top that times the block flat can see hold inside it 4 to 6
@@ -123,6 +123,23 @@ clk mean at SS. rtl passed 7 of 7, equiv 6 of 6, gatesim 24 of 24 (latency
 181 cycles), electrical 13 of 13, coverage 99.8% of lines and 99.7% of
 branches, and mutants 30 of 30 and 18 of 20 in control, with 91 and 106
 again noted as survivors (they are proved equivalent by ``make formal``).
+
+Release run
+-----------
+
+``signoff run signoff/kolwezi_dpd.toml --release -j 12 --out
+build/signoff/release`` on the same build, in a clone of ``17ebeb3`` that
+has the lock folder beside it (1,311 s):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kolwezi_dpd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal the recorded run's (setup +10.2 ps, hold +7.8 ps, 45.7
+mW).
 
 What was not done
 -----------------
