@@ -9,6 +9,11 @@ DESIGN := kolwezi_dpd
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
+# The layout is release 1.1's, built from its RTL: base/rtl holds the release's
+# copy of each file that has changed since, and the functional ECO (flow/patch.mk)
+# brings the layout to the RTL in rtl/. The order of the files is kept, so the
+# base netlist is the release's to the byte.
+BASE_RTL := $(foreach file,$(RTL),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -31,7 +36,7 @@ global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 
 # stage inputs
-SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/platform.tcl flow/reset_enable_map.v
+SYNTH_INPUTS := $(BASE_RTL) flow/synth.tcl flow/platform.tcl flow/reset_enable_map.v
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/platform.tcl flow/settings.tcl
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/platform.tcl \
 	flow/settings.tcl constraints/func.sdc constraints/shift.sdc
@@ -59,7 +64,7 @@ $(BUILD)/place.stamp: $(PLACE_INPUTS) FORCE
 # stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(LOGS)
-	BUILD_DIR=$(BUILD) RTL_FILES="$(RTL)" YOSYS_MAX_THREADS=$(YOSYS_THREADS) $(TIME) -o $(LOGS)/1_synth.time \
+	BUILD_DIR=$(BUILD) RTL_FILES="$(BASE_RTL)" YOSYS_MAX_THREADS=$(YOSYS_THREADS) $(TIME) -o $(LOGS)/1_synth.time \
 		$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_units.txt $(BUILD)/reports/synth_vt.txt
 

@@ -2,7 +2,8 @@
 // Bus accesses are registered on arrival, performed in the next cycle and
 // answered three cycles after the select. COMMAND writes become one-cycle pulses
 // to the units, refused while a capture or an update runs, and a swap asked for
-// during an update is held until the update has ended.
+// during an update is held until the update has ended. CLIP_COUNT counts the
+// transmit-out samples that the predistorter clipped; a write clears it.
 module control_regs #(
     parameter int          MEMORY_TAPS       = 2,
     parameter logic [4:0]  STEP_SHIFT_RESET  = 5'd26,
@@ -17,6 +18,7 @@ module control_regs #(
     output logic        relock,
     input  logic        phase_locked,
     input  logic        phase_error_event,
+    input  logic        output_clipped,
     output logic        capture_start,
     input  logic        capture_busy,
     input  logic        capture_done,
@@ -52,17 +54,19 @@ module control_regs #(
     localparam logic [5:0] ERROR_SHIFT   = 6'h09;
     localparam logic [5:0] BASIS_SHIFT   = 6'h0A;
     localparam logic [5:0] UPDATE_CYCLES = 6'h0B;
+    localparam logic [5:0] CLIP_COUNT    = 6'h0C;
 
     localparam logic [31:0] IDENTIFIER = 32'h4B44_5044;
     localparam logic [3:0]  TAPS       = 4'(MEMORY_TAPS);
 
-    // sticky status bits, in STATUS[13:8] order
+    // sticky status bits, in STATUS[14:8] order
     localparam int PHASE_ERROR      = 0;
     localparam int CAPTURE_DONE     = 1;
     localparam int CAPTURE_INVALID  = 2;
     localparam int UPDATE_DONE      = 3;
     localparam int COMMAND_REJECTED = 4;
     localparam int SWAP_DONE        = 5;
+    localparam int OUTPUT_CLIPPED   = 6;
 
     // bus input stage
     logic        request_q;
@@ -75,8 +79,9 @@ module control_regs #(
 
     // registers
     logic        adapt_enable;
-    logic [5:0]  irq_enable;
-    logic [5:0]  sticky;
+    logic [6:0]  irq_enable;
+    logic [6:0]  sticky;
+    logic [15:0] clip_count;
     logic [23:0] update_cycles;
     logic [23:0] update_count;
     logic        capture_running;
@@ -87,6 +92,7 @@ module control_regs #(
     logic        register_write;
     logic        command_write;
     logic        status_write;
+    logic        clip_count_write;
     logic        capture_command;
     logic        swap_command;
     logic        relock_command;
@@ -100,7 +106,7 @@ module control_regs #(
     logic        swap_hold;
     logic        swap_issue;
     logic        rejected;
-    logic [5:0]  sticky_set;
+    logic [6:0]  sticky_set;
     logic [31:0] status_word;
     logic [31:0] read_word;
 
@@ -123,6 +129,7 @@ module control_regs #(
     assign register_write = request_q && write_q;
     assign command_write = register_write && address_q == COMMAND;
     assign status_write = register_write && address_q == STATUS;
+    assign clip_count_write = register_write && address_q == CLIP_COUNT;
 
     // commands, taken in the order capture, update, swap
     assign capture_command = command_write && write_data_q[0];
@@ -196,6 +203,7 @@ module control_regs #(
         sticky_set[UPDATE_DONE] = update_done;
         sticky_set[COMMAND_REJECTED] = rejected;
         sticky_set[SWAP_DONE] = swap_issue;
+        sticky_set[OUTPUT_CLIPPED] = output_clipped;
     end
 
     always_ff @(posedge clk) begin
@@ -204,11 +212,23 @@ module control_regs #(
             irq <= 1'b0;
         end else begin
             if (status_write) begin
-                sticky <= (sticky & ~write_data_q[13:8]) | sticky_set;
+                sticky <= (sticky & ~write_data_q[14:8]) | sticky_set;
             end else begin
                 sticky <= sticky | sticky_set;
             end
             irq <= |(sticky & irq_enable);
+        end
+    end
+
+    // clipped samples, saturating; a sample clipped in the cycle of a clearing
+    // write is counted after the clear
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            clip_count <= '0;
+        end else if (clip_count_write) begin
+            clip_count <= {15'd0, output_clipped};
+        end else if (output_clipped && clip_count != '1) begin
+            clip_count <= clip_count + 16'd1;
         end
     end
 
@@ -234,7 +254,7 @@ module control_regs #(
                     adapt_enable <= write_data_q[3];
                 end
                 IRQ_ENABLE: begin
-                    irq_enable <= write_data_q[13:8];
+                    irq_enable <= write_data_q[14:8];
                 end
                 CAPTURE_DELAY: begin
                     capture_delay <= write_data_q[9:0];
@@ -258,7 +278,7 @@ module control_regs #(
     end
 
     // read
-    assign status_word = {18'd0, sticky, 4'd0, swap_pending, update_engaged, capture_engaged, phase_locked};
+    assign status_word = {17'd0, sticky, 4'd0, swap_pending, update_engaged, capture_engaged, phase_locked};
 
     always_comb begin
         case (address_q)
@@ -266,13 +286,14 @@ module control_regs #(
             CONFIG: read_word = {28'd0, TAPS};
             CONTROL: read_word = {28'd0, adapt_enable, dpd_bypass, cfr1_bypass, cfr0_bypass};
             STATUS: read_word = status_word;
-            IRQ_ENABLE: read_word = {18'd0, irq_enable, 8'd0};
+            IRQ_ENABLE: read_word = {17'd0, irq_enable, 8'd0};
             CAPTURE_DELAY: read_word = {22'd0, capture_delay};
             LOOP_GAIN: read_word = loop_gain;
             STEP_SHIFT: read_word = {27'd0, step_shift};
             ERROR_SHIFT: read_word = {27'd0, error_shift};
             BASIS_SHIFT: read_word = {17'd0, basis_shift};
             UPDATE_CYCLES: read_word = {8'd0, update_cycles};
+            CLIP_COUNT: read_word = {16'd0, clip_count};
             default: read_word = '0;
         endcase
     end

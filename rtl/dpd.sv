@@ -4,7 +4,8 @@
 // cycle, and the four per-cycle sums are combined into real and imaginary
 // parts, rounded once and saturated. Products and their sums stay in
 // carry-save form, 36 bits wide, until one adder per cycle resolves them.
-// The output leaves 21 cycles after in_first.
+// The output leaves 21 cycles after in_first. out_clipped goes with out_data
+// and is high where the narrowing of its I or Q part saturated.
 module dpd #(
     parameter int MEMORY_TAPS = 2
 ) (
@@ -19,6 +20,7 @@ module dpd #(
     output logic        out_first,
     output logic        out_valid,
     output logic [31:0] out_data,
+    output logic        out_clipped,
     input  logic [3:0]  coef_read_index,
     output logic [31:0] coef_read_data,
     input  logic        coef_write_enable,
@@ -62,6 +64,11 @@ module dpd #(
     logic [15:0]                   saturated;
     logic [15:0]                   saturated_delay_1;
     logic [15:0]                   saturated_delay_2;
+    logic                          clipped;
+    logic                          clipped_delay_1;
+    logic                          clipped_delay_2;
+    logic                          clipped_low;
+    logic                          clipped_high;
 
     // full adder on whole words: {carry, sum}
     function automatic logic [71:0] compress(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
@@ -252,24 +259,36 @@ module dpd #(
         end
     end
 
+    // the narrowing clipped: the rounded value is outside Q1.15
+    assign clipped = rounded > 22'sd32767 || rounded < -22'sd32768;
+
     always_ff @(posedge clk) begin
         saturated_delay_1 <= saturated;
         saturated_delay_2 <= saturated_delay_1;
+        clipped_delay_1 <= clipped;
+        clipped_delay_2 <= clipped_delay_1;
     end
 
-    // output register, loaded in t+20 for the slot from t+21
+    // output register, loaded in t+20 for the slot from t+21, with a flag
+    // for each half that tells whether its narrowing clipped
     always_ff @(posedge clk) begin
         if (rst) begin
             out_data <= 32'd0;
+            clipped_low <= 1'b0;
+            clipped_high <= 1'b0;
         end else begin
             if (load_low) begin
                 out_data[15:0] <= saturated_delay_2;
+                clipped_low <= clipped_delay_2;
             end
             if (load_high) begin
                 out_data[31:16] <= saturated;
+                clipped_high <= clipped;
             end
         end
     end
+
+    assign out_clipped = clipped_low || clipped_high;
 
     assign out_first = first_delay[LATENCY];
     assign out_valid = valid_delay[LATENCY];

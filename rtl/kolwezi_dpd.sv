@@ -72,6 +72,8 @@ module kolwezi_dpd #(
     logic        y_first;
     logic        y_valid;
     logic [31:0] y_data;
+    logic        y_clipped;
+    logic        output_clipped;
 
     // control and status
     logic        cfr0_bypass;
@@ -237,6 +239,7 @@ module kolwezi_dpd #(
         .out_first         (y_first),
         .out_valid         (y_valid),
         .out_data          (y_data),
+        .out_clipped       (y_clipped),
         .coef_read_index   (coef_read_index),
         .coef_read_data    (coef_read_data),
         .coef_write_enable (coef_write_enable),
@@ -319,6 +322,10 @@ module kolwezi_dpd #(
         .bus_error            (adapt_error)
     );
 
+    // a transmit-out sample whose I or Q part the predistorter clipped, in the
+    // cycle it enters the output stage
+    assign output_clipped = y_first && y_valid && y_clipped;
+
     // control and status registers
     control_regs #(
         .MEMORY_TAPS (MEMORY_TAPS)
@@ -331,6 +338,7 @@ module kolwezi_dpd #(
         .relock            (relock),
         .phase_locked      (phase_locked),
         .phase_error_event (phase_error_event),
+        .output_clipped    (output_clipped),
         .capture_start     (capture_start),
         .capture_busy      (capture_busy),
         .capture_done      (capture_done),
