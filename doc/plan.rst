@@ -390,3 +390,58 @@ test        10,000 ps   4,000 ps      30 ps        5,970 ps in ``shift``
 Every stream port has its register right behind the pin (u_input and
 u_output), so only a pin-to-register wire and one buffer use that time. The
 5% derates apply on top.
+
+Functional ECO on the released layout
+-------------------------------------
+
+Release 1.2 adds the output clip count (``CLIP_COUNT``, ``STATUS[14]`` and
+``IRQ_ENABLE[14]``, see the interface chapter) to the layout of release 1.1
+as a functional ECO. The layout of release 1.1 stays the base and is built
+again from committed files, and only the cones that the new RTL changes are
+put into it.
+
+The RTL in ``rtl/`` is the new one. ``base/rtl`` holds the release's copy
+of each file that the change touched (``control_regs.sv``, ``dpd.sv`` and
+``kolwezi_dpd.sv``, from commit ``17ebeb3``), and the base's synthesis reads
+``rtl/`` with those three files taken from ``base/rtl``, in the same order.
+The base netlist is then release 1.1's to the byte (``1_synth.v`` md5
+``0795892b``, as in runs 12 and 13), and every stage after it reads the
+same inputs as the release build. Release 1.1 itself stays buildable from
+its commit.
+
+The ECO is one stage after the hold stage by flavour (``make patch``,
+``flow/patch.mk``), in ``build/kolwezi_dpd/patch``:
+
+#. The new RTL is synthesized by the base's own script.
+#. ``flow/patch_cones.py`` compares the two netlists. Registers that only
+   the new netlist has are added; the registers of the base whose next
+   state changes are listed in ``flow/patch_registers.txt`` (the read data
+   ``read_q[15:0]`` and ``irq`` of u_ctrl). For each of them, and for the
+   enable of a clock gate that only new registers sit behind, the fan-in
+   cone is written out cell by cell down to registers, ports and macros.
+#. ``flow/patch.tcl`` copies those cones into the base's final database.
+   Registers keep their names, and gate and net names are new. The base's
+   gates that no longer drive anything are swept.
+#. The new cells start at the mean place of what they connect to and are
+   legalized with every cell of the base locked, so no base cell moves.
+#. Each new register takes the clock net of the nearest base register that
+   the new netlist clocks from the same net: its leaf of the tree, or the
+   gated branch of ``out_data`` for the two output flags. The new clock
+   gate of ``clip_count[15:1]`` has no tree below it, so it is an ICGx4
+   on a leaf of the free registers.
+#. Each new register joins the shortest scan chain, behind that chain's
+   nearest clk register, so the 16 chains stay within two flops of each
+   other. Every new link has a buffer (a BUFx4 at the start of a link over
+   25 um, else a BUFx2 at its end), and ``scan_chains.txt`` is written
+   again with the new order and parities.
+#. New endpoints under 14 ps of hold get BUFx2 cells in front of their pin,
+   one for each 10 ps missing, chosen on one timing with the base's
+   extracted parasitics and the new nets estimated.
+#. The touched nets are routed incrementally, fill is placed again, and the
+   final stage writes the database, GDS, netlist and parasitics as for the
+   base.
+
+Sign-off compares the result with the base's final database (``[frozen]``:
+ports, pins, pin order, outline, placement and clock tree kept), and its
+equivalence check proves the patched layout against the new RTL's
+synthesis.

@@ -1,7 +1,7 @@
 # Hand-off of the hard macro to the chip's top level, in build/handoff
 #
-# Included by the Makefile after flow/backend.mk and flow/eco_vt.mk, whose
-# final database and views it collects. The LEF and the SS and FF Liberty are also
+# Included by the Makefile after flow/patch.mk, whose final database and views
+# it collects. The LEF and the SS and FF Liberty are also
 # committed under handoff/, where sign-off compares them with the build.
 
 HANDOFF := build/handoff
@@ -12,13 +12,13 @@ handoff: $(HANDOFF)/manifest.txt
 
 # built file and its name in the hand-off
 HANDOFF_COPIES := \
-	$(BUILD)/6_final.gds=$(DESIGN).gds \
-	$(BUILD)/$(DESIGN).lef=$(DESIGN).lef \
-	$(BUILD)/$(DESIGN)_slow.lib=$(DESIGN)_ss.lib \
-	$(BUILD)/$(DESIGN)_typical.lib=$(DESIGN)_tt.lib \
-	$(BUILD)/$(DESIGN)_fast.lib=$(DESIGN)_ff.lib \
-	$(BUILD)/6_final.v=$(DESIGN).v \
-	$(BUILD)/6_final.spef=$(DESIGN).spef \
+	$(PATCH)/6_final.gds=$(DESIGN).gds \
+	$(PATCH)/$(DESIGN).lef=$(DESIGN).lef \
+	$(PATCH)/$(DESIGN)_slow.lib=$(DESIGN)_ss.lib \
+	$(PATCH)/$(DESIGN)_typical.lib=$(DESIGN)_tt.lib \
+	$(PATCH)/$(DESIGN)_fast.lib=$(DESIGN)_ff.lib \
+	$(PATCH)/6_final.v=$(DESIGN).v \
+	$(PATCH)/6_final.spef=$(DESIGN).spef \
 	constraints/func.sdc=$(DESIGN)_func.sdc \
 	constraints/shift.sdc=$(DESIGN)_shift.sdc
 HANDOFF_FILES := $(foreach copy,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(copy)))) $(DESIGN)_pins.rst
@@ -28,8 +28,8 @@ HANDOFF_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
 RUN_NAME ?=
 
 # stage inputs
-PIN_TABLE_INPUTS := $(BUILD)/eco_vt.stamp scripts/pin_table.tcl flow/settings.tcl
-HANDOFF_INPUTS := $(BUILD)/views.stamp constraints/func.sdc constraints/shift.sdc flow/handoff.mk
+PIN_TABLE_INPUTS := $(PATCH)/patch_hold.stamp scripts/pin_table.tcl flow/settings.tcl
+HANDOFF_INPUTS := $(PATCH)/views.stamp constraints/func.sdc constraints/shift.sdc flow/handoff.mk
 
 $(BUILD)/pin_table.stamp: $(PIN_TABLE_INPUTS) FORCE
 	$(call stamp,$(PIN_TABLE_INPUTS),$(OPENROAD) -version; echo "RUN_NAME $(RUN_NAME)")
@@ -40,12 +40,12 @@ $(BUILD)/handoff.stamp: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS),git rev-parse HEAD; git status --porcelain)
 
 # stages
-$(HANDOFF)/$(DESIGN)_pins.rst: $(BUILD)/pin_table.stamp $(BUILD)/eco_vt.done
+$(HANDOFF)/$(DESIGN)_pins.rst: $(BUILD)/pin_table.stamp $(PATCH)/patch_hold.done
 	@mkdir -p $(LOGS) $(HANDOFF)
-	DATABASE=$(BUILD)/6_final.odb OUTPUT=$@ RUN_NAME="$(RUN_NAME)" \
+	DATABASE=$(PATCH)/6_final.odb OUTPUT=$@ RUN_NAME="$(RUN_NAME)" \
 		$(OPENROAD) -no_init -exit scripts/pin_table.tcl > $(LOGS)/handoff_pins.log 2>&1 || { tail -20 $(LOGS)/handoff_pins.log; exit 1; }
 
-$(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp $(BUILD)/views.done $(HANDOFF)/$(DESIGN)_pins.rst
+$(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp $(PATCH)/views.done $(HANDOFF)/$(DESIGN)_pins.rst
 	@mkdir -p $(HANDOFF)
 	for copy in $(HANDOFF_COPIES); do cp $${copy%%=*} $(HANDOFF)/$${copy#*=} || exit 1; done
 	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && { \
