@@ -42,6 +42,12 @@ run clock_tree env START="$start" DATABASE="$database" SPEF="$spef" openroad -no
 run reset_x scripts/sim_reset_x.sh
 run scan_shift scripts/sim_scan_shift.sh "$database" "$chains"
 run views openroad -no_init -exit scripts/check_views.tcl
+for mode in func shift; do
+    for corner in ss tt ff; do
+        run "sdc_${mode}_$corner" env SDC="build/handoff/kolwezi_dpd_${mode}_$corner.sdc" \
+            sta -no_init -exit scripts/check_handoff_sdc.tcl
+    done
+done
 
 echo
 printf '%s\n' "${results[@]}"
