@@ -151,6 +151,7 @@ if {[catch {
     set supplies {}
     set uses {}
     set placed {}
+    set pin_shapes {}
     foreach term [$master getMTerms] {
         set name [$term getName]
         if {[$term getSigType] in {POWER GROUND}} {
@@ -164,6 +165,8 @@ if {[catch {
         foreach pin [$term getMPins] {
             foreach shape [$pin getGeometry] {
                 lappend layers [[$shape getTechLayer] getName]
+                lappend pin_shapes [list $name [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
         if {[lsort -unique $layers] ne $pin_layer} {
@@ -201,6 +204,32 @@ if {[catch {
         miss "LEF pin order differs from the plan at [llength $differ] positions, first at [lindex $differ 0]"
     } else {
         pass "LEF: [llength $order] signal pins on the south edge on $pin_layer, west to east as planned"
+    }
+
+    # LEF obstructions: routing layers alone, and none over a signal pin
+    set implants {}
+    set covered {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING"} {
+            lappend implants [$layer getName]
+            continue
+        }
+        foreach shape $pin_shapes {
+            lassign $shape name pin_layer_name x0 y0 x1 y1
+            if {$pin_layer_name eq [$layer getName] && $x0 < [$box xMax] && [$box xMin] < $x1
+                    && $y0 < [$box yMax] && [$box yMin] < $y1} {
+                lappend covered $name
+            }
+        }
+    }
+    set covered [lsort -unique $covered]
+    if {[llength $implants] > 0} {
+        miss "LEF obstructs layers that are no routing layers ([join [lsort -unique $implants] {, }])"
+    }
+    report LEF "signal pins under an obstruction of their layer" $covered
+    if {[llength $implants] == 0 && [llength $covered] == 0} {
+        pass "LEF: obstructions on routing layers alone, none over a signal pin"
     }
 
     # Liberty: one library a corner, clocks marked on the clock pins alone
