@@ -186,7 +186,9 @@ foreach name $undelayed {
 if {[llength $free] > 0} {
     miss "[llength $free] inputs without a delay start unconstrained paths ([join [lrange $free 0 4] {, }])"
 }
-if {[llength $free] == 0} {
+if {[llength $undelayed] == 0} {
+    pass "[llength $inputs] inputs and [llength $outputs] outputs, every input with a delay"
+} elseif {[llength $free] == 0} {
     set examples [join [lrange $undelayed 0 2] {, }][expr {[llength $undelayed] > 3 ? ", ..." : ""}]
     pass [format "%d inputs and %d outputs; the %d inputs without a delay start no unconstrained path (%s)" \
         [llength $inputs] [llength $outputs] [llength $undelayed] $examples]
