@@ -102,7 +102,8 @@ Nothing of the block lies above M7. In run 12 sign-off's routing check found
 no signal or supply net above M7 and no wire on M8 or M9. The abstract
 (``kolwezi_dpd.lef``) has its pins on M5 and M7 and obstructs M1 to M7 from
 x = 2.389 to 258.930 um and y = 0 to 130.259 um (run 12), so M8 and M9 are
-free over the whole block.
+free over the whole block. On M5 the obstruction leaves a slot at each signal
+pin, as described under Pins.
 
 Pins
 ----
@@ -126,6 +127,28 @@ k, so the order is ``tdata[0]``, ``tdata[16]``, ``tdata[1]``,
 ``hrdata``, ``hreadyout``, ``hresp`` and ``irq``, and the test group
 ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``, each bus from
 bit 0.
+
+A top router reaches each signal pin on M5 from the south. The abstract
+that ``make handoff`` writes obstructs the routing layers only, and its M5
+obstruction leaves a slot at each signal pin, 0.168 um wide and 0.264 um deep
+from the south edge: the pin with M5's 0.072 um spacing to wide metal beside
+and above it. The kit's technology LEF holds obstructions to that spacing, so
+a slot takes the one wire on the pin's track and nothing beside it. The DEF
+of run 13 has no M5 metal of another net inside a slot.
+
+A trial top (``make trial-top``) places the abstract with its SS Liberty in
+a 309.36 x 163.08 um die and routes all 232 signal pins to ports on the
+die's west and east edges with OpenROAD's global and detailed router. On
+release 1.1 (run 13) it connected 232 of 232 nets with 0 routing violations
+and no wire on an obstruction, in about 40 s on 3 threads. The committed
+abstract of release 1.1 (``handoff/kolwezi_dpd.lef``, one obstruction over
+the block on M1 to M7 and on the six implant layers) also routed with 0
+violations and every net connected, because OpenROAD's detailed router
+excuses a wire's overlap with an obstruction where it lies inside a pin of
+the wire's own net. All 232 wires then lay on the M5 obstruction, which a
+router that holds obstructions strictly would refuse, so the trial fails
+that abstract. The committed copy is replaced with the next regeneration of
+the views.
 
 The position of every pin, from the final database:
 
@@ -278,6 +301,22 @@ The worst setup path from ``tx_in_*`` at SS is ``tx_in_tvalid`` to
 ``u_input.x_data[13]_reg``, and the worst setup to ``scan_out`` is the path
 from ``scan_en`` through the output gate. ``scan_in``, ``scan_en`` and
 ``scan_out`` have no timed path in ``func``.
+
+The hand-off holds one SDC for each mode at SS, TT and FF
+(``kolwezi_dpd_func_ss.sdc`` and so on), which an OpenSTA session reads with
+the Liberty of that corner and the netlist and no other file. The block's own
+constraints count the budgets from the register nearest the mean arrival
+through sign-off's helper, so ``make handoff`` reads them on the final
+database with its parasitics and writes each port delay as a number: the
+budget plus that register's clock arrival for an input, or less it for an
+output, with the late arrival in each ``-max`` and the early one in each
+``-min``. The head of each file names the register and gives its arrivals at
+that corner (for ``clk`` at SS, 594.3 ps late and 510.4 ps early). Clocks,
+uncertainty, derates, case analysis, drivers, loads and exceptions are those
+of the block's constraints. On release 1.1 (run 13) the worst setup and hold
+slack of every port group above, at SS and FF in both modes, is the same with
+these files as with the block's constraints to within 0.001 ps, the rounding
+of the written delays.
 
 Hold between the block's own registers is +9.0 ps at SS, +12.7 ps at TT
 and +7.8 ps at FF, in both modes (sign-off, run 13). A top that times the

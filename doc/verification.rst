@@ -106,6 +106,30 @@ of the routed database: on the final database of run 06 the check failed
 with ``MISS  1 wires or vias lie above M7``, as it should. The moved-pin
 case still fails as it should.
 
+The hand-off SDCs have a check of their own (``make check-handoff-sdc``,
+``scripts/check_handoff_sdc.tcl``), which the own checks run on all six. It
+reads each file in a fresh ``sta`` with the Liberty of its corner and the
+hand-off netlist, and fails on an error or warning of reading, a name not
+found, a file opened beside the SDC, an ideal clock, any finding of
+``check_setup`` and an input without a delay that starts an unconstrained
+path to an endpoint. All six files written from the final layout of run 13
+passed. ``make test-check-handoff-sdc`` runs it on two bad inputs, and both
+failed as they should: ``constraints/func.sdc``, which sources sign-off's
+helper, with ``MISS  reading stopped: ... source /opt/signoff/sdc.tcl would
+read another file``, and a hand-off file without the input delays of
+``tx_in_tdata``, with ``MISS  32 inputs without a delay start unconstrained
+paths``.
+
+The views check now also fails on an obstruction on a layer that is no routing layer
+and on one over a signal pin. Its new case (``make test-check-views``) adds
+release 1.1's obstructions on LVTN and M5 to the built abstract and gave
+those two misses, and on the committed abstract of release 1.1 the check
+gives the same two, with all six implant layers. The trial top (``make
+trial-top``) fails on that abstract and passes on the one that ``make
+handoff`` writes (integration notes, Pins). Its count of connected nets
+failed as it should on the routed trial with the wire of ``clk`` removed
+(``make test-trial-top``): ``MISS  1 nets not connected (clk)``.
+
 Mutants that no test can catch
 ------------------------------
 
