@@ -306,7 +306,7 @@ The hand-off holds one SDC for each mode at SS, TT and FF
 (``kolwezi_dpd_func_ss.sdc`` and so on), which an OpenSTA session reads with
 the Liberty of that corner and the netlist and no other file. The block's own
 constraints count the budgets from the register nearest the mean arrival
-through sign-off's helper, so ``make handoff`` reads them on the final
+through sign-off's ``sdc.tcl``, so ``make handoff`` reads them on the final
 database with its parasitics and writes each port delay as a number: the
 budget plus that register's clock arrival for an input, or less it for an
 output, with the late arrival in each ``-max`` and the early one in each

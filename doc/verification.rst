@@ -115,7 +115,7 @@ found, a file opened beside the SDC, an ideal clock, any finding of
 path to an endpoint. All six files written from the final layout of run 13
 passed. ``make test-check-handoff-sdc`` runs it on two bad inputs, and both
 failed as they should: ``constraints/func.sdc``, which sources sign-off's
-helper, with ``MISS  reading stopped: ... source /opt/signoff/sdc.tcl would
+``sdc.tcl``, with ``MISS  reading stopped: ... source /opt/signoff/sdc.tcl would
 read another file``, and a hand-off file without the input delays of
 ``tx_in_tdata``, with ``MISS  32 inputs without a delay start unconstrained
 paths``.

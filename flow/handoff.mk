@@ -63,7 +63,7 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_SDCS)): $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/h
 		|| { tail -20 $(LOGS)/handoff_sdc_$*.log; exit 1; }
 
 # Earlier hand-offs held copies of constraints/func.sdc and shift.sdc, which
-# source sign-off's helper. They are removed, so that no top takes them.
+# source sign-off's sdc.tcl. They are removed, so that no top takes them.
 $(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp $(BUILD)/views.done $(HANDOFF)/$(DESIGN)_pins.rst \
 		$(addprefix $(HANDOFF)/,$(HANDOFF_SDCS))
 	@mkdir -p $(HANDOFF)
@@ -102,7 +102,7 @@ check-handoff-sdc: $(HANDOFF)/manifest.txt
 	done; exit $$status
 
 test-check-handoff-sdc: $(HANDOFF)/manifest.txt
-	tests/cases/check_handoff_sdc_helper.sh $(HANDOFF)/$(DESIGN).v
+	tests/cases/check_handoff_sdc_sourced.sh $(HANDOFF)/$(DESIGN).v
 	tests/cases/check_handoff_sdc_dropped.sh $(HANDOFF)/$(DESIGN)_func_ss.sdc $(HANDOFF)/$(DESIGN).v
 
 # Trial top: the abstract in a larger die, each signal pin routed to a port.

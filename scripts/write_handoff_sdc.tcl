@@ -32,7 +32,7 @@ read_spef $spef
 # port delays as numbers
 # The mode's SDC sets each port delay against the clock arrival at one
 # register, the one nearest the mean arrival (sign-off's at_mean_arrival with
-# -reference_pin), which a session without sign-off's helper cannot do. Each
+# -reference_pin), which a session without sign-off's sdc.tcl cannot do. Each
 # such delay is set here with the arrival at that register added (inputs) or
 # taken off (outputs) instead: the late arrival in a -max delay and the early
 # one in a -min delay, as the timer takes them for a reference pin.
