@@ -24,7 +24,7 @@ YOSYS_THREADS := 1
 OPENROAD ?= openroad
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
-.PHONY: all synth floorplan global-place place check-floorplan test-check-floorplan test-check-floorplan-routed clean FORCE \
+.PHONY: all synth floorplan global-place place check-base test-check-base check-floorplan test-check-floorplan test-check-floorplan-routed clean FORCE \
 	model-test bench early ci signoff own-checks picture formal
 .DELETE_ON_ERROR:
 
@@ -90,6 +90,13 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	BUILD_DIR=$(BUILD) STAGE=3_place $(TIME) -o $(LOGS)/3_place_report.time \
 		$(OPENROAD) -no_init -exit flow/report.tcl > $(LOGS)/3_place_report.log 2>&1 || { tail -20 $(LOGS)/3_place_report.log; exit 1; }
 	@cat $(BUILD)/reports/3_place.txt
+
+# the base's RTL against release 1.1, and the same check on a changed copy
+check-base:
+	scripts/check_base_rtl.sh
+
+test-check-base:
+	tests/cases/check_base_rtl_changed.sh
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/3_place.odb

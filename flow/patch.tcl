@@ -306,10 +306,9 @@ foreach pair [concat $new_gates $new_flops] {
     lassign $pair inst references
     if {[llength $references] > 0} {
         set reference [nearest $inst $references]
-        set net [[$reference findITerm CLK] getNet]
-        [$inst findITerm CLK] connect $net
-        lappend clock_joins "[$inst getName]/CLK [$net getName]"
+        [$inst findITerm CLK] connect [[$reference findITerm CLK] getNet]
     }
+    lappend clock_joins "[$inst getName]/CLK [[[$inst findITerm CLK] getNet] getName]"
     set reference [nearest $inst $scan_flops]
     [$inst findITerm SE] connect [[$reference findITerm SE] getNet]
 }
@@ -515,7 +514,7 @@ foreach pair $hold_pins {
     lappend hold_fixes [list $inst $pin $count $hold $setup]
 }
 set hold_buffers 0
-set file [open $reports/patch_hold.txt w]
+set file [open $reports/patch_cone_hold.txt w]
 foreach fix $hold_fixes {
     lassign $fix inst pin count hold setup
     puts $file [format "%-60s hold %7.1f ps  setup %7.1f ps  buffers %d" [$inst getName]/$pin $hold $setup $count]
