@@ -280,6 +280,36 @@ class Case:
             self.reads.append(read_word(base + top.CFR_PEAK_COUNT, self.result.peak_counts[stage]))
             self.reads.append(read_word(base + top.CFR_SKIP_COUNT, self.result.skip_counts[stage]))
 
+    def register_reads(self):
+        """Every register of u_ctrl, the CFR stages but their counters, u_pulse and u_dpd at the end.
+
+        Only the CFR thresholds may change in mid-stream.
+        """
+        thresholds = [list(pair) for pair in zip(self.settings.threshold, self.settings.threshold_sq)]
+        for _, address, data in self.actions:
+            stage = address & ~0x3F
+            if stage not in top.ADDR_CFR or address - stage not in (top.CFR_THRESHOLD, top.CFR_THRESHOLD_SQ):
+                raise ValueError(f"{self.name}: no register read follows a write to {address:03x}")
+            thresholds[top.ADDR_CFR.index(stage)][(address - stage) // 4] = data
+        settings = self.settings
+        shifts = [RESET_SHIFTS[key] if value is None else value
+                  for key, value in (("step", settings.step_shift), ("error", settings.error_shift),
+                                     ("basis", settings.basis_shift))]
+        self.reads += [read_word(top.ADDR_ID, 0x4B445044), read_word(top.ADDR_CONFIG, self.taps),
+                       read_word(top.ADDR_CONTROL, settings.control()), read_word(top.ADDR_COMMAND, 0)]
+        self.status_read(0)
+        self.reads += [read_word(top.ADDR_IRQ_ENABLE, 0), read_word(top.ADDR_CAPTURE_DELAY, settings.capture_delay),
+                       read_word(top.ADDR_LOOP_GAIN, settings.loop_gain), read_word(top.ADDR_STEP_SHIFT, shifts[0]),
+                       read_word(top.ADDR_ERROR_SHIFT, shifts[1]), read_word(top.ADDR_BASIS_SHIFT, shifts[2]),
+                       read_word(top.ADDR_UPDATE_CYCLES, 0)]
+        for base, (threshold, threshold_sq) in zip(top.ADDR_CFR, thresholds):
+            self.reads += [read_word(base + top.CFR_THRESHOLD, threshold),
+                           read_word(base + top.CFR_THRESHOLD_SQ, threshold_sq)]
+        self.reads += [read_word(top.ADDR_PULSE + 4 * k, word) for k, word in enumerate(settings.pulse)]
+        for bank in (top.ADDR_ACTIVE, top.ADDR_SHADOW):
+            self.reads += [read_word(bank + 4 * index, word)
+                           for index, word in enumerate(used_words(settings.coefficients, self.taps))]
+
     def status_read(self, sticky):
         """Sticky STATUS bits at the end; a swap in the setup leaves swap_done."""
         if any(a == top.ADDR_COMMAND and d & top.COMMAND_SWAP for a, d in self.setup):
@@ -543,6 +573,20 @@ def peaks_case(folder, taps):
     for group in groups:
         words.extend([low, low] + [power_word(p, n) for n, p in enumerate(group)] + [low, low])
         words.extend(next(noise) for _ in range(36))
+    # The same for stage 1, on powers below THRESHOLD of stage 0, which passes them unchanged.
+    # The sample at exactly THRESHOLD_SQ comes once with Q = 0 and once with I = 0, so that any
+    # bit of either square that is wrongly set lifts p above the threshold.
+    calm = iter(band_limited(400, 0.15, 44))
+    s0, s1, s2 = powers_from(settings.threshold_sq[1], 3)
+    u0, u1, u2 = powers_from(round(0.52 ** 2 * 2 ** 30), 3)
+    groups = [[s0], [s0], [s1], [s2, s1], [s1, s2], [u1, u0], [u0, u1], [u1, u1], [u1, u2], [u0, u2, u1]]
+    near_stage1 = []
+    for turn, group in enumerate(groups):
+        words.extend([low, low])
+        near_stage1 += range(len(words), len(words) + len(group))
+        words.extend(power_word(p, turn + n) for n, p in enumerate(group))
+        words.extend([low, low])
+        words.extend(next(calm) for _ in range(36))
     # a sample beside a stronger peak of the other sign is pushed beyond full scale by that
     # peak's pulse, which saturates I downwards and Q both ways
     for near, peak in ((-0.95, 0.999), (0.95j, -0.999j), (-0.95j, 0.999j)):
@@ -560,15 +604,56 @@ def peaks_case(folder, taps):
     for n, magnitude in enumerate(magnitudes):
         words.append(word_of(magnitude * complex(math.cos(0.9 * n + 0.3), math.sin(0.9 * n + 0.3))))
         words.extend(next(quiet) for _ in range(36))
+
+    # Stage 0 lowered to 16 LSB, then lone peaks between zeros for every shift k from 11 down
+    # to 5, one with the leading pair of p at 01 and one at 10, so that each bit of the pair
+    # decides the shift.
+    smallest = len(words) + 4
+    words.extend([0] * 60)
+    small_threshold = 16
+    small_peaks = []
+    for k in range(11, 4, -1):
+        for lead in (1, 2):
+            p = powers_from((2 * lead + 1) << (29 - 2 * k), 1)[0]
+            if p >> (30 - 2 * k) != lead or p <= small_threshold ** 2:
+                raise AssertionError(f"peaks: p = {p} does not lead with {lead:02b} at shift {k}")
+            small_peaks.append(len(words))
+            words.append(power_word(p, k + lead))
+            words.extend([0] * 36)
+    for n in small_peaks:
+        i, q = unpack_iq(words[n])
+        if cfr.peak_error(i, q, cfr.power(i, q), small_threshold) == (0, 0):
+            raise AssertionError(f"peaks: the small peak of slot {n} has no peak error")
+
     case = Case("peaks", taps, settings, stream_of(words, phase=0))
     low_threshold, low_threshold_sq = threshold_pair(0.1)
     case.action(lowered, top.ADDR_CFR[0] + top.CFR_THRESHOLD, low_threshold)
     case.action(lowered + 20, top.ADDR_CFR[0] + top.CFR_THRESHOLD_SQ, low_threshold_sq)
+    case.action(smallest, top.ADDR_CFR[0] + top.CFR_THRESHOLD, small_threshold)
+    case.action(smallest + 20, top.ADDR_CFR[0] + top.CFR_THRESHOLD_SQ, small_threshold ** 2)
     result = case.run()
     if result.skip_counts[0] == 0 or result.skip_counts[1] == 0:
         raise AssertionError("peaks: the dense peaks must outrun the generators in both stages")
+    stage1_input = {slot.source: slot.data for slot in result.x1 if slot.valid}
+    if any(stage1_input[n] != words[n] for n in near_stage1):
+        raise AssertionError("peaks: stage 0 must pass the samples near the threshold of stage 1 unchanged")
     case.counter_reads()
+    case.register_reads()
     case.write(folder)
+    write_words(folder, "peaks_unlisted", unlisted_addresses() + [0xFFFFFFFF])
+
+
+def unlisted_addresses():
+    """Words inside the ranges of u_ctrl, u_cfr0, u_cfr1, u_pulse and u_dpd that hold no register.
+
+    0x030 is left out, because the RTL holds CLIP_COUNT there.
+    """
+    listed = set(range(top.ADDR_ID, top.ADDR_UPDATE_CYCLES + 4, 4)) | {0x030}
+    listed |= {base + offset for base in top.ADDR_CFR for offset in range(0, top.CFR_SKIP_COUNT + 4, 4)}
+    listed |= {top.ADDR_PULSE + 4 * k for k in range(cfr.TAPS)}
+    listed |= {bank + 4 * index for bank in (top.ADDR_ACTIVE, top.ADDR_SHADOW) for index in range(dpd.BANK_WORDS)}
+    ranges = [(0x000, 0x100), (0x100, 0x140), (0x140, 0x180), (0x200, 0x280), (0x300, 0x400)]
+    return [address for low, high in ranges for address in range(low, high, 4) if address not in listed]
 
 
 # bypass changes

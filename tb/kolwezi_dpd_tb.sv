@@ -2022,9 +2022,35 @@ module kolwezi_dpd_tb;
         run_lock();
     endtask
 
+    // Words of a unit's range that hold no register: write ones to each, read each back as 0,
+    // then every register must still read what the model left in it.
+    task automatic check_unlisted(string name);
+        logic [31:0] addresses [0:255];
+        int count;
+
+        for (int i = 0; i < 256; i++) begin
+            addresses[i] = 32'hFFFF_FFFF;
+        end
+        $readmemh({"tests/cases/", name, "_unlisted.hex"}, addresses);
+        count = 0;
+        while (count < 256 && addresses[count] != 32'hFFFF_FFFF) begin
+            reg_write(addresses[count][11:0], 32'hFFFF_FFFF);
+            count++;
+        end
+        if (count == 0) begin
+            fail($sformatf("%s: no unlisted address to check", name));
+        end
+        for (int i = 0; i < count; i++) begin
+            reg_check(addresses[i][11:0], 32'h0, 32'hFFFF_FFFF, "unlisted address");
+        end
+        check_final_reads({name, " after writes to unlisted addresses"});
+        $display("%s: %0d unlisted addresses written and read back", name, count);
+    endtask
+
     task automatic run_peaks();
         read_config();
         run_stream_case("peaks");
+        check_unlisted("peaks");
         for (int stage = 0; stage < 2; stage++) begin
             logic [11:0] base;
             base = (stage == 0) ? ADDR_CFR0 : ADDR_CFR1;
