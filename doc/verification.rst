@@ -106,6 +106,80 @@ of the routed database: on the final database of run 06 the check failed
 with ``MISS  1 wires or vias lie above M7``, as it should. The moved-pin
 case still fails as it should.
 
+Second draw of mutants
+----------------------
+
+Sign-off's mutants check draws its 50 mutants the same way in every run,
+and ``--seed`` gives another draw. For a review we also ran the draw of
+seed 7, ``signoff run signoff/kolwezi_dpd.toml --only mutants --seed 7``, on
+the RTL and testbench of release 1.1 (commit ``17ebeb3``). It passed its
+bars with 27 of 30 over all modules and 17 of 20 in control logic, and six
+mutants survived:
+
+======  ================================  ==============================================
+Mutant  Place                             Change
+======  ================================  ==============================================
+1       ``rtl/cfr_peak_detector.sv`` 52   ``u_cfr1.u_detector.square_i[7]`` stuck at 1
+                                          in the sum that gives ``power``
+10      ``rtl/cfr_peak_scaler.sv`` 53     bit 9 of u_cfr0's ``power`` stuck at 0 where
+                                          the scaler picks its shift (``shift_next``)
+17      ``rtl/cfr_registers.sv`` 51       ``bus_address[3]`` stuck at 0 in u_cfr0's
+                                          decode of a write to PEAK_COUNT
+103     ``rtl/input_stage.sv`` 86         ``u_input.slot_start`` stuck at 1 as the
+                                          condition that loads ``u_input.fb_data``
+104     ``rtl/cfr_subtractor.sv`` 25      ``u_cfr0.u_subtractor.output_strobe_low``
+                                          stuck at 1
+109     ``rtl/cfr_peak_detector.sv`` 63   ``u_cfr1.u_detector.strobe_low`` stuck at 1
+======  ================================  ==============================================
+
+Mutants 103, 104 and 109 are answered in the section on mutants that no
+test can catch.
+
+Mutants 1, 10 and 17 were gaps in the testbench, and the ``peaks`` run now
+kills each of them:
+
+======  ==========================================  ==========================================
+Mutant  What shows it                               Test in the ``peaks`` run
+======  ==========================================  ==========================================
+1       A sample of stage 1 whose power equals      Stage 1 gets the near-threshold groups
+        THRESHOLD_SQ and whose I*I has bit 7        that stage 0 already had, at and one LSB
+        clear. The mutant finds a peak there.       above its THRESHOLD_SQ and with neighbours
+                                                    one LSB apart. The sample at the threshold
+                                                    comes once with Q = 0 and once with I = 0.
+10      A peak of stage 0 with p from 512 to 767,   Stage 0 is lowered to 16 LSB, then lone
+        which the mutant normalizes by a larger     peaks between zeros take every shift k
+        shift than 11.                              from 11 down to 5, each once with the
+                                                    leading pair of p at 01 and once at 10.
+17      A write to 0x128, which the mutant takes    After the stream, ones are written to every
+        as a write to PEAK_COUNT of u_cfr0.         unlisted word of u_ctrl, u_cfr0, u_cfr1,
+                                                    u_pulse and u_dpd (116 words), each is read
+                                                    back as 0, and then every register of these
+                                                    units is read against the model.
+======  ==========================================  ==========================================
+
+With mutant 1 five output samples differ and PEAK_COUNT of stage 1 reads
+0x6E instead of 0x6D. With mutant 10 the peak of p = 640 goes uncancelled,
+because its threshold shifted by 12 overflows, and nine output samples
+differ. With mutant 17 PEAK_COUNT of u_cfr0 reads 0 instead of 0x6E after
+the writes. The word at 0x030 is left out of the writes, because the RTL
+holds CLIP_COUNT there.
+
+``tests/cases/peaks_mutants_bad.sh`` applies each of the three mutants to
+its own instance in a copy of the RTL and expects the ``peaks`` run to fail
+with the error given above. On commit ``5c46f88`` it caught all three, and
+with the testbench of ``d9c8a1f`` it fails, each mutant passing the run. The
+``peaks`` run now simulates 28 us instead of 10 (0.14 s instead of 0.07 s).
+The twelve runs together simulate 552 us instead of 534 and took 2.1 s in
+the default draw below, far inside sign-off's 40 s.
+
+On the RTL of release 1.1 with the testbench of ``5c46f88``, the seed-7
+draw passed with 30 of 30 over all modules and 17 of 20 in control logic,
+its survivors being 103, 104 and 109 alone. The default draw (``--only
+lock,design,bench,coverage,mutants``) gave design 14 of 14, bench 16 of 16,
+coverage 99.8% of lines and 99.7% of branches, and mutants 30 of 30 and 18
+of 20 (91 and 106), as before. lock was not applicable in that copy, which
+has no lock folder beside it.
+
 Mutants that no test can catch
 ------------------------------
 
