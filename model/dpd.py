@@ -1,6 +1,6 @@
 """Predistorter (u_dpd): basis, memory polynomial and coefficient banks, bit-exact."""
 
-from model.fixed import narrow, pack_iq, round_half_up, saturate_unsigned, unpack_iq
+from model.fixed import narrow, pack_iq, round_half_up, saturate, saturate_unsigned, unpack_iq
 
 # Schedule, in cycles from in_first of a sample at the u_dpd input (cycle t).
 # Basis set, active bank and bypass are taken at the end of t + LATCH, and a
@@ -19,6 +19,12 @@ UNITY = 0x00004000
 RESET_BANK = (UNITY,) + (0,) * (BANK_WORDS - 1)
 
 ZERO_BASIS = ((0, 0), (0, 0), (0, 0))
+
+
+def narrow_output(value):
+    """Output part of a real or imaginary sum, and whether its narrowing saturated."""
+    rounded = round_half_up(value, 14)
+    return saturate(rounded, 16), rounded != saturate(rounded, 16)
 
 
 def index_of(order, tap):
@@ -107,6 +113,7 @@ class Predistorter:
     def reset(self):
         self.banks.reset()
         self.history = [ZERO_BASIS] * self.memory_taps
+        self.clipped = (False, False)
 
     def push(self, word, valid=True):
         """Shift the sample's basis set into the tap delay."""
@@ -114,24 +121,35 @@ class Predistorter:
         self.history = [basis(sample)] + self.history[:-1]
         return sample
 
-    def polynomial(self):
+    def polynomial(self, bank=None):
+        """Output word of the samples in the tap delay; sets clipped to the (I, Q) flags."""
+        bank = bank or self.banks.active
         real = 0
         imag = 0
         for tap in range(self.memory_taps):
             for position in range(len(ORDERS)):
-                a_i, a_q = unpack_iq(self.banks.active[4 * position + tap])
+                a_i, a_q = unpack_iq(bank[4 * position + tap])
                 b_i, b_q = self.history[tap][position]
                 real += a_i * b_i - a_q * b_q
                 imag += a_i * b_q + a_q * b_i
-        return pack_iq(narrow(real, 14, 16), narrow(imag, 14, 16))
+        (i, clipped_i), (q, clipped_q) = narrow_output(real), narrow_output(imag)
+        self.clipped = (clipped_i, clipped_q)
+        return pack_iq(i, q)
 
     def step(self, word, valid=True, bypass=False, swap=False):
-        """Output word of one slot; swap copies the shadow bank first."""
+        """Output word of one slot; swap copies the shadow bank first.
+
+        In bypass the RTL puts the reset bank on the multipliers, so the flags are
+        those of that bank, which never saturates (y = x exactly).
+        """
         if swap:
             self.banks.swap()
         sample = self.push(word, valid)
         if bypass:
-            return sample & 0xFFFFFFFF
+            word = self.polynomial(RESET_BANK)
+            if word != sample & 0xFFFFFFFF:
+                raise AssertionError("bypass must pass the sample unchanged")
+            return word
         return self.polynomial()
 
     def run(self, words, valids=None, bypass=None, swaps=()):
@@ -145,8 +163,9 @@ class PredistorterPorts:
     """Cycle-level view of the u_dpd ports built on the slot model.
 
     step() takes one cycle's inputs and returns what the ports show in that
-    cycle. out_data is None where the RTL value is not specified, which is
-    only the output of a slot shorter than four cycles (always empty).
+    cycle. out_data and out_clipped are None where the RTL value is not
+    specified, which is only the output of a slot shorter than four cycles
+    (always empty).
     """
 
     def __init__(self, memory_taps=2):
@@ -162,6 +181,7 @@ class PredistorterPorts:
         self.copy = False
         self.results = {}
         self.out_data = 0
+        self.out_clipped = 0
         self.bus_stage = None
         self.engine_stage = None
         self.bus_answers = {}
@@ -187,6 +207,7 @@ class PredistorterPorts:
             "out_first": late[0],
             "out_valid": late[1],
             "out_data": self.out_data,
+            "out_clipped": self.out_clipped,
             "coef_read_data": self.coef_read_data,
             "bus_read_data": answer[0],
             "bus_error": answer[1],
@@ -232,11 +253,11 @@ class PredistorterPorts:
         if start in self.firsts:
             _, valid, data = self.inputs[start]
             word = self.core.step(data, bool(valid), bool(bypass))
-            self.results[start] = None if self._short(start) else word
+            self.results[start] = (None, None) if self._short(start) else (word, int(any(self.core.clipped)))
 
         start = c - (LATENCY - 1)
         if start in self.firsts:
-            self.out_data = self.results.pop(start)
+            self.out_data, self.out_clipped = self.results.pop(start)
 
         self.inputs.pop(c - LATENCY, None)
         self.firsts = [t for t in self.firsts if t > c - LATENCY]

@@ -32,6 +32,15 @@ INFO_ACTION_WINDOW = 5
 
 FLAG_ALTERNATIVE = 2
 
+# steps of the clip cases, done in order as the stream goes in
+STEP_WRITE = 0
+STEP_READ = 1
+STEP_IRQ = 2
+STEP_CALIBRATE = 3
+STEP_TRIAL = 4
+STEP_TARGET = 5
+STEP_STOP = 6
+
 
 def default_taps():
     text = (ROOT / "rtl" / "kolwezi_dpd.sv").read_text()
@@ -60,6 +69,14 @@ def read_word(address, value, mask=0xFFFFFFFF):
 
 def read_end():
     return END << 80
+
+
+def step_word(slot, kind, address=0, value=0, mask=0, delta=0):
+    return slot << 96 | kind << 92 | (delta & 0xFFF) << 80 | address << 64 | (value & 0xFFFFFFFF) << 32 | mask
+
+
+def step_end():
+    return 0xFFFFFFFF << 96
 
 
 # signals
@@ -180,6 +197,7 @@ class Case:
         self.slots = list(slots)
         self.setup = setup if setup is not None else self.settings.writes(taps, weights=False)
         self.actions = []
+        self.steps = []
         self.reads = []
         self.info = {}
         self.result = None
@@ -187,12 +205,22 @@ class Case:
     def action(self, slot, address, data):
         self.actions.append((slot, address, data))
 
+    def step(self, slot, kind, address=0, value=0, mask=0, delta=0):
+        self.steps.append((slot, kind, address, value, mask, delta))
+
+    def writes(self):
+        """Mid-stream writes of the actions and the steps, in the order they are made."""
+        writes = list(self.actions)
+        writes += [(slot, address, value) for slot, kind, address, value, _, _ in self.steps
+                   if kind in (STEP_WRITE, STEP_CALIBRATE)]
+        return sorted(writes, key=lambda write: write[0])
+
     def _events(self, late):
         """Model events of the actions, each at the earliest or the latest cycle it may land."""
         events = []
         control = self.settings.control()
         shadow = list(self.settings.coefficients)
-        for slot, address, data in self.actions:
+        for slot, address, data in self.writes():
             cycle = 4 * slot + (ACTION_WINDOW if late else 0)
             if address == top.ADDR_CONTROL:
                 for stage, bit in enumerate((top.CONTROL_CFR0_BYPASS, top.CONTROL_CFR1_BYPASS)):
@@ -215,6 +243,8 @@ class Case:
             elif address - top.CFR_THRESHOLD_SQ in top.ADDR_CFR:
                 stage = top.ADDR_CFR.index(address - top.CFR_THRESHOLD_SQ)
                 events.append(top.Event(cycle, f"cfr{stage}", ("threshold_sq", data)))
+            elif address in (top.ADDR_CLIP_COUNT, top.ADDR_STATUS, top.ADDR_IRQ_ENABLE):
+                pass
             else:
                 raise ValueError(f"no model event for a write to {address:03x}")
         return events
@@ -223,6 +253,7 @@ class Case:
         chain = top.Chain(self.settings, self.taps)
         early = chain.run(self.slots, self._events(False))
         late = chain.run(self.slots, self._events(True))
+        self.early = early
         if [(c, s) for c, s, _ in early.outputs] != [(c, s) for c, s, _ in late.outputs]:
             raise AssertionError(f"{self.name}: the output timing depends on when a write lands")
         if (early.peak_counts, early.skip_counts) != (late.peak_counts, late.skip_counts):
@@ -273,18 +304,27 @@ class Case:
         write_hex(folder / f"{self.name}_reads.hex", self.reads + [read_end()], 24)
         write_hex(folder / f"{self.name}_actions.hex",
                   [s << 64 | a << 32 | d for s, a, d in self.actions] + [0xFFFFFFFF << 32], 24)
+        if self.steps:
+            write_hex(folder / f"{self.name}_steps.hex", [step_word(*step) for step in self.steps] + [step_end()], 32)
 
     def counter_reads(self):
+        """Peak, skip and clip counts at the end, of a case that is the first stream after a reset."""
         for stage in range(2):
             base = top.ADDR_CFR[stage]
             self.reads.append(read_word(base + top.CFR_PEAK_COUNT, self.result.peak_counts[stage]))
             self.reads.append(read_word(base + top.CFR_SKIP_COUNT, self.result.skip_counts[stage]))
+        if self.early.clips != self.result.clips:
+            raise AssertionError(f"{self.name}: the clipped samples depend on when a write lands")
+        self.reads.append(read_word(top.ADDR_CLIP_COUNT, min(len(self.result.clips), top.CLIP_COUNT_FULL)))
 
     def status_read(self, sticky):
-        """Sticky STATUS bits at the end; a swap in the setup leaves swap_done."""
+        """Sticky STATUS bits at the end; a swap in the setup leaves swap_done, a clipped output
+        output_clipped."""
         if any(a == top.ADDR_COMMAND and d & top.COMMAND_SWAP for a, d in self.setup):
             sticky |= 0x2000
-        self.reads.append(read_word(top.ADDR_STATUS, sticky, 0x3F00))
+        if self.result.clips:
+            sticky |= top.STATUS_OUTPUT_CLIPPED
+        self.reads.append(read_word(top.ADDR_STATUS, sticky, top.STATUS_STICKY))
 
 
 def write_words(folder, name, words):
@@ -309,7 +349,7 @@ def registers_cases(folder, taps):
     reset = [read_word(0x000, 0x4B445044), read_word(0x004, taps), read_word(top.ADDR_CONTROL, 0),
              read_word(top.ADDR_COMMAND, 0), read_word(top.ADDR_STATUS, 0), read_word(top.ADDR_IRQ_ENABLE, 0),
              read_word(top.ADDR_CAPTURE_DELAY, 0), read_word(top.ADDR_LOOP_GAIN, 0x4000),
-             read_word(top.ADDR_UPDATE_CYCLES, 0)]
+             read_word(top.ADDR_UPDATE_CYCLES, 0), read_word(top.ADDR_CLIP_COUNT, 0)]
     for address, key in ((top.ADDR_STEP_SHIFT, "step"), (top.ADDR_ERROR_SHIFT, "error"),
                          (top.ADDR_BASIS_SHIFT, "basis")):
         value = RESET_SHIFTS[key]
@@ -326,7 +366,7 @@ def registers_cases(folder, taps):
             reset.append(read_word(base + 4 * index, value))
     write_hex(folder / "registers_reset.hex", reset + [read_end()], 24)
 
-    read_write = [(top.ADDR_CONTROL, 0xF, 0), (top.ADDR_IRQ_ENABLE, 0x3F00, 0),
+    read_write = [(top.ADDR_CONTROL, 0xF, 0), (top.ADDR_IRQ_ENABLE, top.STATUS_STICKY, 0),
                   (top.ADDR_CAPTURE_DELAY, 0x3FF, 0), (top.ADDR_LOOP_GAIN, 0xFFFFFFFF, 0x4000),
                   (top.ADDR_STEP_SHIFT, 0x1F, RESET_SHIFTS["step"] or 0),
                   (top.ADDR_ERROR_SHIFT, 0x1F, RESET_SHIFTS["error"] or 0),
@@ -863,6 +903,336 @@ def workload_case(folder, taps):
     write_words(folder, "workload_table", [len(table) // 28] + table)
 
 
+# output clip count
+
+CLIP_GAIN = 1.5
+CLIP_MEMORY = 1.25
+CLIP_SPACING = 15
+IRQ_LEAD = 20
+TARGET_REGION = 24
+TARGET_REGIONS = 48
+TARGET_READ_LIMIT = 4 * TARGET_REGION - 1
+SATURATE_PERIOD = 1024
+SATURATE_LOUD = 992
+SATURATE_PERIODS = 67
+
+
+def clip_settings(memory):
+    """Both CFR stages bypassed and a(1, 0) = 1.5, so that loud samples clip at the output."""
+    settings = top.Settings()
+    settings.cfr_bypass = (True, True)
+    bank = list(dpd.RESET_BANK)
+    bank[dpd.index_of(1, 0)] = coefficient(CLIP_GAIN)
+    bank[dpd.index_of(1, 1)] = coefficient(memory)
+    settings.coefficients = bank
+    return settings
+
+
+def clip_setup(settings, taps, enable):
+    """The settings, then every sticky bit and the count cleared and the interrupt enables set."""
+    return settings.writes(taps) + [(top.ADDR_STATUS, top.STATUS_STICKY), (top.ADDR_CLIP_COUNT, 0),
+                                    (top.ADDR_IRQ_ENABLE, enable)]
+
+
+def edge_pair(target, memory):
+    """Parts (earlier, later) of two samples after which the output part rounds to exactly target."""
+    now = round(CLIP_GAIN * 16384)
+    before = round(memory * 16384)
+    centre = round(target / CLIP_GAIN)
+    for later in sorted(range(centre - 4, centre + 5), key=lambda v: abs(v - centre)):
+        rest = target * 16384 - 8192 - now * later
+        low = -(-rest // before)
+        high = (rest + 16383) // before
+        if low <= high and abs(low) < 4096:
+            return low, later
+    raise ValueError(f"no pair rounds to {target}")
+
+
+def edge_words(memory):
+    """Lone samples whose output part rounds to each end of Q1.15 and one step beyond, in I and in Q."""
+    words = []
+    for target in (32767, 32768, -32768, -32769):
+        earlier, later = edge_pair(target, memory)
+        for part in (0, 1):
+            pair = [(earlier, 0), (later, 0)] if part == 0 else [(0, earlier), (0, later)]
+            words += [0, 0] + [pack_iq(*p) for p in pair] + [0, 0]
+    return words
+
+
+def clip_edges_reached(result):
+    """Each output part at both ends of Q1.15 unclipped, and clipped alone in each direction."""
+    found = set()
+    for slot in result.y:
+        if not slot.valid:
+            continue
+        i, q = unpack_iq(slot.data)
+        for part, other in ((i, q), (q, i)):
+            if part in (32767, -32768) and abs(other) < 32767:
+                found.add((part, slot.clipped))
+    return found == {(32767, False), (32767, True), (-32768, False), (-32768, True)}
+
+
+def step_window(slot, kind):
+    """Cycles in which the access of a step may land; an irq check also sees the cycles before."""
+    return 4 * slot - (IRQ_LEAD if kind == STEP_IRQ else 0), 4 * slot + ACTION_WINDOW
+
+
+CLIP_FIELDS = (top.ADDR_CLIP_COUNT, top.ADDR_STATUS, top.ADDR_IRQ_ENABLE)
+
+
+def clip_writes(case, late):
+    """Setup and step writes as (cycle, address, data), each at the earliest or the latest landing."""
+    writes = [(-1, address, data) for address, data in case.setup if address in CLIP_FIELDS]
+    for slot, kind, address, value, _, _ in case.steps:
+        if kind == STEP_WRITE and address in CLIP_FIELDS:
+            writes.append((step_window(slot, kind)[late], address, value))
+    return writes
+
+
+def fill_clip_steps(case, runs):
+    """Expected values of the reads and irq checks in case.steps.
+
+    Each must be the same wherever its access lands in its window, in the runs with the writes
+    at their earliest and at their latest landing, and no clipped sample may fall in the window.
+    """
+    clips = set(runs[0].clips) | set(runs[1].clips)
+    answers = []
+    for late, run in enumerate(runs):
+        probes = [(4 * slot + late * ACTION_WINDOW, None if kind == STEP_IRQ else address)
+                  for slot, kind, address, _, _, _ in case.steps if kind in (STEP_READ, STEP_IRQ)]
+        answers.append(top.clip_timeline(run.clips, clip_writes(case, late), probes))
+    if answers[0] != answers[1]:
+        raise AssertionError(f"{case.name}: a read depends on where an access lands")
+    values = iter(answers[0])
+    enable = 0
+    for n, (slot, kind, address, value, mask, delta) in enumerate(case.steps):
+        if kind == STEP_WRITE and address == top.ADDR_IRQ_ENABLE:
+            enable = value & top.STATUS_STICKY
+        if kind in (STEP_WRITE, STEP_READ, STEP_IRQ, STEP_TRIAL) and (address in CLIP_FIELDS or kind == STEP_IRQ):
+            low, high = step_window(slot, kind)
+            if any(low <= cycle <= high for cycle in clips):
+                raise AssertionError(f"{case.name}: a clipped sample falls in the window of step {n}")
+        if kind == STEP_READ:
+            expected = next(values)
+            if address == top.ADDR_IRQ_ENABLE:
+                if expected != enable & top.STATUS_OUTPUT_CLIPPED:
+                    raise AssertionError(f"{case.name}: IRQ_ENABLE[14] disagrees")
+                expected = enable
+            case.steps[n] = (slot, kind, address, expected, mask, delta)
+        elif kind == STEP_IRQ:
+            case.steps[n] = (slot, kind, address, int(next(values)), mask, delta)
+
+
+class ClipLayout:
+    """Stream of a clip case built segment by segment, with the steps placed in its quiet gaps."""
+
+    def __init__(self, case, quiet, loud, phase):
+        self.case = case
+        self.quiet = quiet
+        self.loud = loud
+        self.phase = phase
+        self.lag = -(-top.latency() // 4)
+
+    def add(self, words, valid=True):
+        for word in words:
+            slot = top.SlotInput(tx_valid=valid, tx_data=word, tx_phase=self.phase, fb_valid=valid, fb_data=word,
+                                 fb_phase=self.phase)
+            self.case.slots.append(slot)
+
+    def add_quiet(self, count):
+        self.add([next(self.quiet) for _ in range(count)])
+
+    def add_loud(self, count, empty_every=0):
+        """Loud samples; every empty_every-th slot stays empty, so that the taps alone clip its output."""
+        for n in range(count):
+            self.add([next(self.loud)], valid=not (empty_every and n % empty_every == empty_every - 1))
+
+    def gap(self, steps):
+        """Quiet slots whose steps come after the last output of the samples before, with room
+        for one access each, and end before the next samples' first output."""
+        first = len(self.case.slots) + self.lag + 2
+        for n, step in enumerate(steps):
+            self.case.step(first + n * CLIP_SPACING, *step)
+        self.add_quiet(12 + CLIP_SPACING * len(steps))
+
+
+def clip_case(folder, taps):
+    """Clipping traffic with empty slots: reads of the count, a clear and the irq between bursts,
+    then a burst in dpd_bypass that must not count."""
+    settings = clip_settings(CLIP_MEMORY)
+    case = Case("clip", taps, settings, setup=clip_setup(settings, taps, top.STATUS_OUTPUT_CLIPPED))
+    layout = ClipLayout(case, iter(band_limited(4000, 0.06, 111, clip=0.2)), iter(band_limited(2000, 0.5, 112)),
+                        phase=1)
+    control = settings.control()
+    clip = top.STATUS_OUTPUT_CLIPPED
+    count = top.ADDR_CLIP_COUNT
+    status = top.ADDR_STATUS
+    enable = top.ADDR_IRQ_ENABLE
+
+    layout.add_quiet(8)
+    layout.add(edge_words(CLIP_MEMORY))
+    layout.add_loud(160, empty_every=9)
+    layout.gap([(STEP_READ, count, 0, 0xFFFFFFFF), (STEP_READ, status, 0, top.STATUS_STICKY), (STEP_IRQ,),
+                (STEP_WRITE, status, clip), (STEP_IRQ,), (STEP_READ, status, 0, top.STATUS_STICKY),
+                (STEP_WRITE, count, 0xFFFFFFFF), (STEP_READ, count, 0, 0xFFFFFFFF)])
+    layout.add_loud(160, empty_every=7)
+    layout.gap([(STEP_READ, count, 0, 0xFFFFFFFF), (STEP_IRQ,), (STEP_WRITE, enable, top.STATUS_STICKY & ~clip),
+                (STEP_IRQ,), (STEP_READ, enable, 0, 0xFFFFFFFF), (STEP_WRITE, enable, clip), (STEP_IRQ,),
+                (STEP_READ, enable, 0, 0xFFFFFFFF), (STEP_WRITE, status, top.STATUS_STICKY & ~clip), (STEP_IRQ,),
+                (STEP_WRITE, status, clip), (STEP_IRQ,),
+                (STEP_WRITE, top.ADDR_CONTROL, control | top.CONTROL_DPD_BYPASS)])
+    bypassed = len(case.slots)
+    corners = [pack_iq(i, q) for i in (-32768, 32767) for q in (-32768, 32767)]
+    layout.add(corners * 2)
+    layout.add_loud(150, empty_every=5)
+    bypassed = range(bypassed, len(case.slots))
+    layout.gap([(STEP_READ, count, 0, 0xFFFFFFFF), (STEP_READ, status, 0, top.STATUS_STICKY), (STEP_IRQ,),
+                (STEP_WRITE, top.ADDR_CONTROL, control)])
+    layout.add_loud(120, empty_every=4)
+    layout.add_quiet(20)
+
+    early = case.run()
+    runs = (case.early, case.result)
+    if early.phase_errors:
+        raise AssertionError("clip: the stream must keep its phase")
+    if runs[0].clips != runs[1].clips:
+        raise AssertionError("clip: the clipped samples depend on when a write lands")
+    if not clip_edges_reached(early):
+        raise AssertionError("clip: the edges of Q1.15 are not all reached")
+    if sum(1 for slot in early.y if slot.clipped and not slot.valid) < 3:
+        raise AssertionError("clip: too few empty slots whose taps clip")
+    for run in runs:
+        outputs = {source: data for _, source, data in run.outputs}
+        if any(outputs[n] != case.slots[n].tx_data for n in bypassed if n in outputs):
+            raise AssertionError("clip: a sample of the bypassed burst changed")
+    fill_clip_steps(case, runs)
+    final = top.clip_timeline(early.clips, clip_writes(case, True), [(1 << 40, count), (1 << 40, status)])
+    case.reads = [read_word(count, final[0]), read_word(status, final[1], top.STATUS_STICKY),
+                  read_word(enable, clip)]
+    case.write(folder)
+
+
+def clip_exact_case(folder, taps):
+    """Bypass writes that find where a u_ctrl write lands, then lone clipped samples for writes
+    that land on, one cycle before or one cycle after the cycle their sample is counted."""
+    settings = clip_settings(0)
+    case = Case("clip_exact", taps, settings, setup=clip_setup(settings, taps, 0))
+    loud = iter(word_of(0.95 * complex(math.cos(0.61 * n), math.sin(0.61 * n))) for n in range(4000))
+    layout = ClipLayout(case, iter(band_limited(8000, 0.15, 121, clip=0.6)), loud, phase=3)
+    control = settings.control()
+    count = top.ADDR_CLIP_COUNT
+
+    # calibration: a bypass write in the middle of a loud burst stops the count where it lands
+    trials = []
+    layout.add_quiet(20)
+    for trial in range(4):
+        layout.gap([(STEP_WRITE, count, 0)])
+        burst = len(case.slots)
+        layout.add_loud(48)
+        write = burst + 50
+        case.step(write, STEP_CALIBRATE, top.ADDR_CONTROL, control | top.CONTROL_DPD_BYPASS, trial, trial)
+        layout.gap([(STEP_TRIAL, count, trial), (STEP_WRITE, top.ADDR_CONTROL, control)])
+        trials.append((write, burst, len(case.slots)))
+
+    # lone clipped samples, one every TARGET_REGION slots
+    layout.add_quiet(TARGET_REGION)
+    targets = len(case.slots)
+    for _ in range(TARGET_REGIONS):
+        layout.add_loud(1)
+        layout.add_quiet(TARGET_REGION - 1)
+    layout.add_quiet(layout.lag)
+    for address, mask in ((count, 0xFFFFFFFF), (top.ADDR_STATUS, top.STATUS_OUTPUT_CLIPPED)):
+        for delta in (-1, 0, 1):
+            case.step(targets, STEP_TARGET, address, 0, mask, delta)
+
+    case.run()
+    runs = (case.early, case.result)
+    if case.result.phase_errors:
+        raise AssertionError("clip_exact: the stream must keep its phase")
+    fill_clip_steps(case, runs)
+    plain = top.Chain(settings, taps).run(case.slots)
+    for write, burst, end in trials:
+        if sum(1 for y in plain.y if y.valid and y.clipped and burst <= y.source < burst + 48) != 48:
+            raise AssertionError("clip_exact: every sample of a burst must clip")
+
+    # count read by each trial for every cycle in which its bypass write may be performed
+    trial_reads = [(slot, value) for slot, kind, _, value, _, _ in case.steps if kind == STEP_TRIAL]
+    table = [len(trials), ACTION_WINDOW + 1]
+    for (write, burst, end), (read, _) in zip(trials, trial_reads):
+        table.append(4 * write)
+        for landing in range(4 * write, 4 * write + ACTION_WINDOW + 1):
+            clips = [y.start for x, y in zip(plain.x2, plain.y) if y.valid and y.clipped
+                     and not (burst <= y.source < end and top.bypass_reaches(landing + 1, x.start))]
+            values = set()
+            for late in (False, True):
+                values.update(top.clip_timeline(clips, clip_writes(case, late), [(4 * read + late * ACTION_WINDOW, count)]))
+            if len(values) != 1:
+                raise AssertionError("clip_exact: a trial read depends on where it lands")
+            table.append(values.pop())
+
+    # regions: the cycle in which each lone sample is counted, and what a write there leaves
+    regions = [y.start for y in plain.y if y.valid and y.clipped and y.source >= targets]
+    if any([y.start for y in run.y if y.valid and y.clipped and y.source >= targets] != regions for run in runs):
+        raise AssertionError("clip_exact: a bypass write reaches the regions")
+    if len(regions) != TARGET_REGIONS or any(b - a != 4 * TARGET_REGION for a, b in zip(regions, regions[1:])):
+        raise AssertionError("clip_exact: each region must hold one clipped sample")
+    table += [len(regions)] + regions
+    for n, (slot, kind, address, _, mask, delta) in enumerate(case.steps):
+        if kind != STEP_TARGET:
+            continue
+        values = set()
+        for cycle in regions:
+            writes = clip_writes(case, False) + [(cycle + delta, address, mask)]
+            probes = [(cycle + max(delta, 0) + 1, address), (cycle + TARGET_READ_LIMIT, address)]
+            values.update(v & mask for v in top.clip_timeline(plain.clips, writes, probes))
+        if len(values) != 1:
+            raise AssertionError("clip_exact: a target read depends on its region")
+        case.steps[n] = (slot, kind, address, values.pop(), mask, delta)
+    case.info[8] = TARGET_READ_LIMIT
+    case.write(folder)
+    write_words(folder, "clip_exact_table", table)
+
+
+def clip_saturate_case(folder, taps):
+    """Every sample of a long looped stream clips but a quiet stretch in each period: the count
+    is read just before it saturates and after, and ends at 0xFFFF."""
+    settings = clip_settings(0)
+    case = Case("clip_saturate", taps, settings, setup=clip_setup(settings, taps, 0))
+    loud = iter(word_of(0.97 * complex(math.cos(0.37 * n), math.sin(0.37 * n))) for n in range(SATURATE_LOUD))
+    layout = ClipLayout(case, iter(band_limited(SATURATE_PERIOD, 0.15, 131, clip=0.6)), loud, phase=2)
+    layout.add_loud(SATURATE_LOUD)
+    layout.add_quiet(SATURATE_PERIOD - SATURATE_LOUD)
+    case.repeat()
+
+    # The whole stream, which the bench ends at the end of the period in which the count
+    # saturates. The bench takes the stop once it checks the outputs of that last period.
+    period = case.slots
+    stop = SATURATE_PERIODS * SATURATE_PERIOD
+    last = stop - SATURATE_PERIOD
+    whole = top.Chain(settings, taps).run(period * SATURATE_PERIODS)
+    if max(y.start for y in whole.y if y.valid and y.source < last) >= 4 * (last + layout.lag + 2 * CLIP_SPACING):
+        raise AssertionError("clip_saturate: the stop is taken before the last period's outputs")
+    quiet = SATURATE_LOUD + layout.lag + 2
+    count = top.ADDR_CLIP_COUNT
+    case.steps = [(last - SATURATE_PERIOD + quiet, STEP_READ, count, 0, 0xFFFFFFFF, 0),
+                  (last + layout.lag + 2 * CLIP_SPACING, STEP_STOP, 0, stop, 0, 0),
+                  (last + quiet, STEP_READ, count, 0, 0xFFFFFFFF, 0)]
+    fill_clip_steps(case, (whole, whole))
+    values = [value for _, kind, _, value, _, _ in case.steps if kind == STEP_READ]
+    if not values[0] < top.CLIP_COUNT_FULL == values[1] or len(whole.clips) <= top.CLIP_COUNT_FULL + CLIP_SPACING:
+        raise AssertionError("clip_saturate: the count must saturate in the last period and go on clipping")
+    final = top.clip_timeline(whole.clips, clip_writes(case, True), [(1 << 40, count)])
+    case.reads = [read_word(count, final[0]), read_word(top.ADDR_STATUS, top.STATUS_OUTPUT_CLIPPED,
+                                                      top.STATUS_OUTPUT_CLIPPED)]
+    case.write(folder)
+
+
+def clip_cases(folder, taps):
+    clip_case(folder, taps)
+    clip_exact_case(folder, taps)
+    clip_saturate_case(folder, taps)
+
+
 CASES = {
     "registers": registers_cases,
     "resets": reset_cases,
@@ -875,6 +1245,7 @@ CASES = {
     "conflicts": conflicts_case,
     "update": update_case,
     "workload": workload_case,
+    "clip": clip_cases,
 }
 
 

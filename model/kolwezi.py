@@ -30,6 +30,7 @@ ADDR_STEP_SHIFT = 0x020
 ADDR_ERROR_SHIFT = 0x024
 ADDR_BASIS_SHIFT = 0x028
 ADDR_UPDATE_CYCLES = 0x02C
+ADDR_CLIP_COUNT = 0x030
 ADDR_CFR = (0x100, 0x140)
 ADDR_PULSE = 0x200
 ADDR_ACTIVE = 0x300
@@ -51,6 +52,9 @@ COMMAND_CAPTURE = 0x1
 COMMAND_SWAP = 0x2
 COMMAND_RELOCK = 0x4
 COMMAND_UPDATE = 0x8
+STATUS_STICKY = 0x7F00
+STATUS_OUTPUT_CLIPPED = 0x4000
+CLIP_COUNT_FULL = 0xFFFF
 
 
 @dataclass
@@ -142,6 +146,7 @@ class Slot:
     valid: bool
     data: int
     source: int = -1
+    clipped: bool = False
 
 
 @dataclass
@@ -167,6 +172,7 @@ class Result:
     skip_counts: tuple
     active: list
     shadow: list
+    clips: list
 
 
 def _cfr_stage(settings, stage):
@@ -176,6 +182,12 @@ def _cfr_stage(settings, stage):
     unit.set_pulse([unpack_iq(word) for word in settings.pulse])
     unit.set_bypass(settings.cfr_bypass[stage])
     return unit
+
+
+def bypass_reaches(change, slot_start):
+    """True when a dpd_bypass change seen from cycle `change` decides the sample whose
+    in_first reaches u_dpd in cycle slot_start; bypass is taken with the basis set."""
+    return change <= slot_start + dpd.LATCH
 
 
 def _first_slot_seeing(slots, cycle):
@@ -239,9 +251,8 @@ class Chain:
         changes = sorted((e for e in events if e.unit in ("dpd_bypass", "swap", "shadow")), key=lambda e: e.cycle)
         y = []
         for slot in x2:
-            latch = slot.start + dpd.LATCH
             swap = False
-            while changes and changes[0].cycle <= latch:
+            while changes and bypass_reaches(changes[0].cycle, slot.start):
                 change = changes.pop(0)
                 if change.unit == "dpd_bypass":
                     bypass = bool(change.value)
@@ -251,13 +262,14 @@ class Chain:
                     swap = True
             word = core.step(slot.data, slot.valid, bypass, swap)
             y.append(Slot(slot.start + dpd.LATENCY, slot.length, slot.valid, word if slot.valid else 0,
-                          slot.source))
+                          slot.source, any(core.clipped)))
 
-        # u_output
+        # u_output; output_clipped is high in the cycle a clipped sample enters it
         outputs = [(slot.start + OUTPUT_LATENCY, slot.source, slot.data) for slot in y if slot.valid]
+        clips = [slot.start for slot in y if slot.valid and slot.clipped]
         return Result(outputs, x0, fb, x1, x2, y, phase_errors, locked,
                       tuple(s.peak_count for s in stages), tuple(s.skip_count for s in stages),
-                      list(core.banks.active), list(core.banks.shadow))
+                      list(core.banks.active), list(core.banks.shadow), clips)
 
     @staticmethod
     def _cfr(unit, slots, events):
@@ -294,6 +306,80 @@ def apply_cfr_event(unit, change):
         unit.write_tap(index, *unpack_iq(word))
     else:
         raise ValueError(name)
+
+
+# output clip count
+
+class ClipRegisters:
+    """CLIP_COUNT, STATUS[14] and IRQ_ENABLE[14] of u_ctrl, clocked once a cycle."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.count = 0
+        self.sticky = False
+        self.enable = False
+
+    def clock(self, clipped=False, writes=()):
+        """End of a cycle with output_clipped and the register writes (address, data) performed in it.
+
+        A sample clipped in the cycle of a clearing write is counted after the clear, and
+        STATUS[14] set and cleared in one cycle stays set.
+        """
+        cleared = False
+        status_clear = False
+        for address, data in writes:
+            if address == ADDR_CLIP_COUNT:
+                cleared = True
+            elif address == ADDR_STATUS:
+                status_clear = status_clear or bool(data & STATUS_OUTPUT_CLIPPED)
+            elif address == ADDR_IRQ_ENABLE:
+                self.enable = bool(data & STATUS_OUTPUT_CLIPPED)
+        if cleared:
+            self.count = int(clipped)
+        elif clipped and self.count != CLIP_COUNT_FULL:
+            self.count += 1
+        self.sticky = (self.sticky and not status_clear) or bool(clipped)
+
+    def read(self, address):
+        """Bits of a register that these fields give, as a bus read during this cycle returns them."""
+        if address == ADDR_CLIP_COUNT:
+            return self.count
+        if address == ADDR_STATUS:
+            return STATUS_OUTPUT_CLIPPED if self.sticky else 0
+        if address == ADDR_IRQ_ENABLE:
+            return STATUS_OUTPUT_CLIPPED if self.enable else 0
+        raise ValueError(f"no clip field at {address:03x}")
+
+    def interrupt(self):
+        """STATUS[14] and its enable: the bit's part of irq, one cycle later."""
+        return self.sticky and self.enable
+
+
+def clip_timeline(clips, writes, probes):
+    """Clip fields as they are during each probe cycle.
+
+    clips holds the cycles in which output_clipped is high, writes (cycle, address, data)
+    the register writes performed in their cycle, and probes (cycle, address) the reads,
+    address None for the interrupt term. Returns the values in the order of probes.
+    """
+    registers = ClipRegisters()
+    events = {}
+    for cycle in clips:
+        events.setdefault(cycle, [False, []])[0] = True
+    for cycle, address, data in writes:
+        events.setdefault(cycle, [False, []])[1].append((address, data))
+    order = sorted(range(len(probes)), key=lambda n: probes[n][0])
+    pending = sorted(events)
+    values = [None] * len(probes)
+    for n in order:
+        cycle, address = probes[n]
+        while pending and pending[0] < cycle:
+            clipped, performed = events[pending.pop(0)]
+            registers.clock(clipped, performed)
+        values[n] = registers.interrupt() if address is None else registers.read(address)
+    return values
 
 
 # capture and adaptation

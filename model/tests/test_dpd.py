@@ -258,3 +258,84 @@ def test_short_slot_output_unspecified():
         outputs.append(model.step(in_first=int(c in firsts), in_valid=valid, in_data=pack_iq(c, 0)))
     assert outputs[8 + dpd.LATENCY]["out_data"] is None
     assert outputs[9 + dpd.LATENCY]["out_data"] == pack_iq(9, 0)
+
+
+def gain_bank(gain, memory=0):
+    return [pack_iq(gain, 0), pack_iq(memory, 0)] + [0] * (dpd.BANK_WORDS - 2)
+
+
+@pytest.mark.parametrize("earlier, later, part, clipped", [
+    (1, 21844, 32767, False), (0, 21845, 32767, True), (-1, -21844, -32767, False),
+    (0, -21846, -32768, True)])
+def test_clip_flag_at_the_ends_of_q15(earlier, later, part, clipped):
+    # a(1, 0) = 1.5 and a(1, 1) = 1.25: the part is (24576 * later + 20480 * earlier + 2^13) >> 14
+    predistorter = dpd.Predistorter(2)
+    predistorter.banks.active = gain_bank(24576, 20480)
+    predistorter.step(pack_iq(earlier, 0))
+    assert unpack_iq(predistorter.step(pack_iq(later, 0))) == (part, 0)
+    assert predistorter.clipped == (clipped, False)
+    predistorter.step(0)
+    predistorter.step(pack_iq(0, earlier))
+    assert unpack_iq(predistorter.step(pack_iq(0, later))) == (0, part)
+    assert predistorter.clipped == (False, clipped)
+
+
+def test_clip_flag_is_the_saturation_of_the_rounded_sum():
+    rng = random.Random(21)
+    predistorter = dpd.Predistorter(2)
+    bank = [random_word(rng) if dpd.index_used(n, 2) else 0 for n in range(dpd.BANK_WORDS)]
+    predistorter.banks.active = bank
+    clipped = 0
+    for _ in range(400):
+        word = predistorter.step(random_word(rng, full_scale=rng.random() < 0.2))
+        sums = []
+        for part in (0, 1):
+            total = 0
+            for tap in range(2):
+                for position in range(3):
+                    a_i, a_q = unpack_iq(bank[4 * position + tap])
+                    b_i, b_q = predistorter.history[tap][position]
+                    total += a_i * b_i - a_q * b_q if part == 0 else a_i * b_q + a_q * b_i
+            sums.append((total + 8192) >> 14)
+        assert predistorter.clipped == tuple(not -32768 <= s <= 32767 for s in sums)
+        assert unpack_iq(word) == tuple(max(-32768, min(32767, s)) for s in sums)
+        clipped += any(predistorter.clipped)
+    assert 0 < clipped < 400
+
+
+def test_bypass_never_clips():
+    predistorter = dpd.Predistorter(2)
+    predistorter.banks.active = gain_bank(32767, -32768)
+    extremes = [pack_iq(i, q) for i in (-32768, -1, 0, 32767) for q in (-32768, 0, 1, 32767)]
+    clipped = 0
+    for word in extremes * 2:
+        predistorter.step(word)
+        clipped += any(predistorter.clipped)
+        assert predistorter.step(word, bypass=True) == word
+        assert predistorter.clipped == (False, False)
+    assert clipped > 0
+
+
+def test_ports_clip_flag_goes_with_out_data():
+    model = dpd.PredistorterPorts(2)
+    model.core.banks.active = gain_bank(24576)
+    words = [pack_iq(22000, 0), pack_iq(100, 0), pack_iq(0, -22000), pack_iq(-21845, 21844)]
+    outputs = []
+    for c in range(60):
+        slot = c // 4
+        outputs.append(model.step(in_first=int(c % 4 == 0), in_valid=1, in_data=words[slot % 4]))
+    for c in range(dpd.LATENCY + 1, 60):
+        slot = (c - dpd.LATENCY) // 4
+        assert outputs[c]["out_clipped"] == [1, 0, 1, 0][slot % 4]
+    assert [outputs[dpd.LATENCY + 4 * n]["out_data"] for n in range(4)] == [
+        pack_iq(32767, 0), pack_iq(150, 0), pack_iq(0, -32768), pack_iq(-32767, 32766)]
+
+
+def test_short_slot_clip_flag_unspecified():
+    model = dpd.PredistorterPorts(2)
+    model.core.banks.active = gain_bank(24576)
+    firsts = {0, 4, 8, 9, 13, 17, 21}
+    outputs = [model.step(in_first=int(c in firsts), in_valid=int(c != 8), in_data=pack_iq(30000, 0))
+               for c in range(60)]
+    assert outputs[8 + dpd.LATENCY]["out_clipped"] is None
+    assert outputs[9 + dpd.LATENCY]["out_clipped"] == 1

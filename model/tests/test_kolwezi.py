@@ -262,3 +262,105 @@ def test_committed_vectors_are_current(tmp_path):
     names = sorted(p.name for p in tmp_path.iterdir())
     match, mismatch, errors = filecmp.cmpfiles(committed, tmp_path, names, shallow=False)
     assert not mismatch and not errors, f"regenerate with python3 model/gen_vectors.py: {mismatch + errors}"
+
+
+def clip_result(words, memory=0.0, dpd_bypass=False, empty=()):
+    settings = gen.clip_settings(memory)
+    settings.dpd_bypass = dpd_bypass
+    slots = valid_stream(words, 2)
+    for n in empty:
+        slots[n].tx_valid = False
+    return top.Chain(settings).run(slots), slots
+
+
+def test_clip_cycle_is_the_cycle_before_the_output():
+    words = [gen.word_of(0.9 * cmath.exp(0.7j * n)) if n % 3 == 0 else gen.word_of(0.2) for n in range(60)]
+    result, _ = clip_result(words)
+    out = {source: cycle for cycle, source, _ in result.outputs}
+    clipped = [n for n in range(60) if n % 3 == 0]
+    assert result.clips == [out[n] - top.OUTPUT_LATENCY for n in clipped]
+    assert all(unpack_iq(data)[0] in (32767, -32768) or unpack_iq(data)[1] in (32767, -32768)
+               for _, source, data in result.outputs if source in clipped)
+
+
+def test_empty_slot_is_never_counted():
+    # a(1, 1) = 1.25 clips the output of the empty slot after a loud sample, which is not sent
+    words = [gen.word_of(0.1), gen.word_of(0.97), 0, gen.word_of(0.1), gen.word_of(0.1)]
+    result, _ = clip_result(words, memory=1.25, empty=[2])
+    empty = [slot for slot in result.y if slot.source == -1 and slot.clipped]
+    assert len(empty) == 1
+    assert len(result.clips) == 1
+
+
+def test_dpd_bypass_never_counts():
+    corners = [pack_iq(i, q) for i in (-32768, 32767) for q in (-32768, 32767)]
+    words = corners * 5 + gen.band_limited(100, 0.6, 12)
+    counted, _ = clip_result(words)
+    bypassed, _ = clip_result(words, dpd_bypass=True)
+    assert len(counted.clips) > 20
+    assert bypassed.clips == []
+    assert [data for _, _, data in bypassed.outputs] == words
+
+
+def test_clip_count_counts_and_saturates():
+    clips = list(range(10, 10 + 4 * (top.CLIP_COUNT_FULL + 3), 4))
+    end = clips[-1] + 1
+    values = top.clip_timeline(clips, [], [(clips[2], top.ADDR_CLIP_COUNT), (clips[2] + 1, top.ADDR_CLIP_COUNT),
+                                           (clips[-4] + 1, top.ADDR_CLIP_COUNT), (end, top.ADDR_CLIP_COUNT)])
+    assert values == [2, 3, top.CLIP_COUNT_FULL, top.CLIP_COUNT_FULL]
+
+
+@pytest.mark.parametrize("offset, count", [(-1, 2), (0, 2), (1, 1)])
+def test_clip_count_clear_beside_a_counted_sample(offset, count):
+    """A clear in the cycle a sample is counted leaves 1: the sample is counted after it."""
+    clips = [100, 104, 108, 112]
+    writes = [(104 + offset, top.ADDR_CLIP_COUNT, 0xFFFFFFFF)]
+    assert top.clip_timeline(clips, writes, [(200, top.ADDR_CLIP_COUNT)]) == [count + 1]
+    assert top.clip_timeline(clips, writes, [(109, top.ADDR_CLIP_COUNT)]) == [count]
+
+
+def test_clip_count_clear_when_full_restarts():
+    clips = list(range(0, 4 * (top.CLIP_COUNT_FULL + 10), 4))
+    last = clips[-1]
+    writes = [(last, top.ADDR_CLIP_COUNT, 0)]
+    assert top.clip_timeline(clips, writes, [(last, top.ADDR_CLIP_COUNT), (last + 1, top.ADDR_CLIP_COUNT)]) == [
+        top.CLIP_COUNT_FULL, 1]
+
+
+@pytest.mark.parametrize("offset, kept", [(-1, True), (0, True), (1, False)])
+def test_status_clear_beside_a_clip(offset, kept):
+    """STATUS[14] set and cleared in the same cycle stays set."""
+    clips = [50, 90]
+    writes = [(90 + offset, top.ADDR_STATUS, top.STATUS_OUTPUT_CLIPPED)]
+    assert top.clip_timeline(clips, writes, [(89, top.ADDR_STATUS), (100, top.ADDR_STATUS)]) == [
+        top.STATUS_OUTPUT_CLIPPED, top.STATUS_OUTPUT_CLIPPED if kept else 0]
+
+
+def test_status_write_without_bit_14_keeps_it():
+    writes = [(60, top.ADDR_STATUS, top.STATUS_STICKY & ~top.STATUS_OUTPUT_CLIPPED)]
+    assert top.clip_timeline([50], writes, [(70, top.ADDR_STATUS)]) == [top.STATUS_OUTPUT_CLIPPED]
+
+
+def test_interrupt_term_needs_the_bit_and_its_enable():
+    writes = [(20, top.ADDR_IRQ_ENABLE, top.STATUS_OUTPUT_CLIPPED), (40, top.ADDR_IRQ_ENABLE, 0x3F00),
+              (60, top.ADDR_IRQ_ENABLE, top.STATUS_STICKY), (80, top.ADDR_STATUS, top.STATUS_OUTPUT_CLIPPED)]
+    probes = [(c, None) for c in (15, 25, 35, 45, 65, 85)]
+    assert top.clip_timeline([30], writes, probes) == [False, False, True, False, True, False]
+    assert top.clip_timeline([30], writes, [(45, top.ADDR_IRQ_ENABLE)]) == [0]
+
+
+def test_reset_clears_the_clip_fields():
+    registers = top.ClipRegisters()
+    registers.clock(True, [(top.ADDR_IRQ_ENABLE, top.STATUS_STICKY)])
+    registers.clock(True)
+    assert (registers.count, registers.sticky, registers.enable) == (2, True, True)
+    registers.reset()
+    assert [registers.read(a) for a in (top.ADDR_CLIP_COUNT, top.ADDR_STATUS, top.ADDR_IRQ_ENABLE)] == [0, 0, 0]
+    assert not registers.interrupt()
+
+
+def test_clip_edges_are_reached():
+    result, _ = clip_result([0] * 4 + gen.edge_words(1.25), memory=1.25)
+    assert gen.clip_edges_reached(result)
+    result, _ = clip_result([0] * 4 + gen.edge_words(1.25)[:12], memory=1.25)
+    assert not gen.clip_edges_reached(result)
