@@ -16,6 +16,7 @@ module kolwezi_dpd_tb;
     localparam logic [11:0] ADDR_ERROR_SHIFT   = 12'h024;
     localparam logic [11:0] ADDR_BASIS_SHIFT   = 12'h028;
     localparam logic [11:0] ADDR_UPDATE_CYCLES = 12'h02C;
+    localparam logic [11:0] ADDR_CLIP_COUNT    = 12'h030;
     localparam logic [11:0] ADDR_CFR0          = 12'h100;
     localparam logic [11:0] ADDR_CFR1          = 12'h140;
     localparam logic [11:0] ADDR_PULSE         = 12'h200;
@@ -51,7 +52,8 @@ module kolwezi_dpd_tb;
     localparam int STATUS_UPDATE_DONE      = 11;
     localparam int STATUS_COMMAND_REJECTED = 12;
     localparam int STATUS_SWAP_DONE        = 13;
-    localparam logic [31:0] STATUS_STICKY  = 32'h3F00;
+    localparam int STATUS_OUTPUT_CLIPPED   = 14;
+    localparam logic [31:0] STATUS_STICKY  = 32'h7F00;
 
     // AHB codes
     localparam logic [1:0] HTRANS_IDLE   = 2'b00;
@@ -660,6 +662,7 @@ module kolwezi_dpd_tb;
     // ------------------------------------------------------------------
 
     realtime ahb_done_time = 0.0;
+    longint  ahb_address_cycle = 0;
     int      ahb_wait_cycles = 0;
     int      ahb_data_cycles = 0;
     bit      ahb_ignore_reset = 1'b0;
@@ -701,6 +704,7 @@ module kolwezi_dpd_tb;
         hwrite = write;
         hsize = size;
         hwdata = ~write_data;
+        ahb_address_cycle = cycle;
         #1.5;
         if (!hresetn && !ahb_ignore_reset) begin
             ahb_idle();
@@ -1339,7 +1343,7 @@ module kolwezi_dpd_tb;
         load_case("reset_before");
         check_taps("reset_before");
         apply_setup();
-        reg_write(ADDR_IRQ_ENABLE, 32'h3F00);
+        reg_write(ADDR_IRQ_ENABLE, STATUS_STICKY);
         stream_start(int'(info[INFO_LEAD]));
         wait_slot(int'(info[8]));
         read_status(status);
@@ -1363,6 +1367,7 @@ module kolwezi_dpd_tb;
         reg_check(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the core reset");
         reg_check(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the core reset");
         reg_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after the core reset");
+        reg_check(ADDR_CLIP_COUNT, 32'h0, 32'hFFFF_FFFF, "CLIP_COUNT after the core reset");
         reg_check(ADDR_CFR0 + CFR_THRESHOLD, 32'h7FFF, 32'hFFFF_FFFF, "CFR0 THRESHOLD after the core reset");
         reg_check(ADDR_CFR1 + CFR_THRESHOLD_SQ, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "CFR1 THRESHOLD_SQ after the core reset");
         reg_check(ADDR_CFR0 + CFR_PEAK_COUNT, 32'h0, 32'hFFFF_FFFF, "CFR0 PEAK_COUNT after the core reset");
@@ -1471,7 +1476,7 @@ module kolwezi_dpd_tb;
         // addresses inside a range that hold nothing
         for (int i = 0; i < 8; i++) begin
             logic [11:0] hole;
-            hole = (i == 0) ? 12'h030 : (i == 1) ? 12'h0FC : (i == 2) ? 12'h110 : (i == 3) ? 12'h17C :
+            hole = (i == 0) ? 12'h034 : (i == 1) ? 12'h0FC : (i == 2) ? 12'h110 : (i == 3) ? 12'h17C :
                    (i == 4) ? 12'h27C : (i == 5) ? 12'h330 : (i == 6) ? 12'h3FC : 12'h370;
             reg_write(hole, 32'hFFFF_FFFF);
             reg_check(hole, 32'h0, 32'hFFFF_FFFF, $sformatf("empty address %03h", hole));
@@ -1581,7 +1586,7 @@ module kolwezi_dpd_tb;
         if (irq !== 1'b0) begin
             fail("irq still high after phase_error was cleared");
         end
-        reg_check(ADDR_STATUS, 32'h0, 32'h3F00, "sticky bits after clearing");
+        reg_check(ADDR_STATUS, 32'h0, STATUS_STICKY, "sticky bits after clearing");
 
         // Set every sticky bit: a capture without samples is invalid, the update in the same
         // write is refused, a swap with no update runs at once, and an update runs on whatever
@@ -1610,7 +1615,7 @@ module kolwezi_dpd_tb;
                 fail($sformatf("irq %b after clearing STATUS bits 8 to %0d", irq, b));
             end
         end
-        reg_check(ADDR_STATUS, 32'h0, 32'h3F00, "sticky bits after clearing one by one");
+        reg_check(ADDR_STATUS, 32'h0, STATUS_STICKY, "sticky bits after clearing one by one");
         reg_write(ADDR_IRQ_ENABLE, 32'h0);
     endtask
 
@@ -2039,6 +2044,11 @@ module kolwezi_dpd_tb;
     task automatic run_bypass();
         read_config();
         run_stream_case("bypass");
+        run_clip_case("clip");
+        clip_reset();
+        load_table("clip_exact");
+        run_clip_case("clip_exact");
+        run_clip_case("clip_saturate");
     endtask
 
     task automatic run_converge();
@@ -2283,6 +2293,243 @@ module kolwezi_dpd_tb;
         reg_write(ADDR_COMMAND, COMMAND_UPDATE);
         wait_status(STATUS_UPDATE_DONE, 1'b1, 40000, "full-scale update", status);
         check_bank(ADDR_SHADOW, 1 + 72, "shadow after the full-scale update");
+    endtask
+
+    // ------------------------------------------------------------------
+    // output clip count: steps done in order as the stream goes in
+    // ------------------------------------------------------------------
+
+    // step word: [127:96] slot, [95:92] kind, [91:80] delta, [75:64] address, [63:32] value, [31:0] mask
+    localparam int STEP_WRITE     = 0;
+    localparam int STEP_READ      = 1;
+    localparam int STEP_IRQ       = 2;
+    localparam int STEP_CALIBRATE = 3;
+    localparam int STEP_TRIAL     = 4;
+    localparam int STEP_TARGET    = 5;
+    localparam int STEP_STOP      = 6;
+    localparam int TRIAL_MAX      = 8;
+
+    logic [127:0] steps [0:255];
+    longint       trial_start [0:TRIAL_MAX-1];
+    logic [31:0]  trial_count [0:TRIAL_MAX-1];
+    int           write_offset = -1;
+
+    task automatic load_steps(string name);
+        for (int i = 0; i < 256; i++) begin
+            steps[i] = {32'hFFFF_FFFF, 96'h0};
+        end
+        $readmemh({"tests/cases/", name, "_steps.hex"}, steps);
+    endtask
+
+    // Write with its address phase on the falling hclk edge of cycle at, which must lie a
+    // whole number of hclk cycles after the edge the caller stands on.
+    task automatic write_at(input longint at, input logic [11:0] address, input logic [31:0] data, input string what);
+        while (cycle + 5 < at) begin
+            @(negedge hclk);
+        end
+        reg_write(address, data);
+        if (ahb_address_cycle != at) begin
+            fail($sformatf("%s: address phase in cycle %0d, expected %0d", what, ahb_address_cycle - stream_origin,
+                           at - stream_origin));
+        end
+    endtask
+
+    task automatic check_answer_by(input longint deadline, input int index);
+        if (cycle > deadline) begin
+            fail($sformatf("step %0d answered at cycle %0d, after the modelled window", index, cycle - stream_origin));
+        end
+    endtask
+
+    // The cycles from a u_ctrl write's address phase to the cycle in which it is performed,
+    // from the counts that the calibration trials read: the model's table gives each trial's
+    // count for every cycle its bypass write may be performed in, and exactly one offset
+    // must fit all trials.
+    task automatic find_write_offset();
+        int trials;
+        int candidates;
+        int fitting;
+        trials = int'(table_words[0]);
+        candidates = int'(table_words[1]);
+        fitting = 0;
+        for (int offset = 0; offset < 256; offset++) begin
+            bit fits;
+            fits = 1'b1;
+            for (int t = 0; t < trials; t++) begin
+                longint k;
+                k = trial_start[t] - stream_origin + longint'(offset) - longint'(table_words[2 + t * (candidates + 1)]);
+                if (k < 0 || k >= longint'(candidates)) begin
+                    fits = 1'b0;
+                end else if (table_words[3 + t * (candidates + 1) + int'(k)] !== trial_count[t]) begin
+                    fits = 1'b0;
+                end
+            end
+            if (fits) begin
+                fitting++;
+                write_offset = offset;
+            end
+        end
+        if (fitting != 1) begin
+            fail($sformatf("clip trials: %0d write offsets fit the counts, expected exactly one", fitting));
+            write_offset = -1;
+        end else begin
+            $display("clip trials: u_ctrl performs a write %0d cycles after its address phase", write_offset);
+        end
+    endtask
+
+    // A write of mask to address performed delta cycles from the cycle in which a lone clipped
+    // sample is counted, in the first region that an hclk edge allows, then a read of address.
+    task automatic target_step(input int index, input logic [127:0] step);
+        int first;
+        int regions;
+        int region;
+        int delta;
+        longint at;
+        longint counted;
+        logic [31:0] data;
+
+        if (write_offset < 0) begin
+            find_write_offset();
+            if (write_offset < 0) begin
+                return;
+            end
+        end
+        first = 3 + int'(table_words[0]) * (int'(table_words[1]) + 1);
+        regions = int'(table_words[first - 1]);
+        delta = int'($signed(step[91:80]));
+        @(negedge hclk);
+        region = -1;
+        for (int r = 0; r < regions && region < 0; r++) begin
+            counted = stream_origin + longint'(table_words[first + r]);
+            at = counted + longint'(delta) - longint'(write_offset);
+            if (at >= cycle + 5 && (at - cycle) % 5 == 0) begin
+                region = r;
+            end
+        end
+        if (region < 0) begin
+            fail($sformatf("step %0d: no region left for a write %0d cycles from a counted sample", index, delta));
+            return;
+        end
+        write_at(at, step[75:64], step[31:0], $sformatf("step %0d", index));
+        reg_read(step[75:64], data);
+        if ((data & step[31:0]) !== (step[63:32] & step[31:0])) begin
+            fail($sformatf("write to %03h %0d cycles from the counted sample of cycle %0d: read %08h, expected %08h",
+                           step[75:64], delta, counted - stream_origin, data & step[31:0], step[63:32] & step[31:0]));
+        end
+        check_answer_by(counted + longint'(info[8]), index);
+        $display("clip: write to %03h %0d cycles from the sample counted in cycle %0d (region %0d) leaves %08h",
+                 step[75:64], delta, counted - stream_origin, region, data & step[31:0]);
+    endtask
+
+    task automatic run_steps();
+        for (int i = 0; i < 256; i++) begin
+            logic [127:0] step;
+            longint deadline;
+            logic [31:0] data;
+            longint at;
+            int kind;
+
+            step = steps[i];
+            if (step[127:96] == 32'hFFFF_FFFF) begin
+                break;
+            end
+            kind = int'(step[95:92]);
+            wait_slot(int'(step[127:96]));
+            deadline = stream_origin + 4 * longint'(step[127:96]) + longint'(info[INFO_ACTION_WINDOW]);
+            case (kind)
+                STEP_WRITE: begin
+                    reg_write(step[75:64], step[63:32]);
+                    check_answer_by(deadline, i);
+                end
+                STEP_READ: begin
+                    reg_check(step[75:64], step[63:32], step[31:0], $sformatf("step %0d", i));
+                    check_answer_by(deadline, i);
+                end
+                STEP_IRQ: begin
+                    repeat (4) @(negedge hclk);
+                    if (irq !== step[32]) begin
+                        fail($sformatf("step %0d: irq %b, expected %b", i, irq, step[32]));
+                    end
+                end
+                STEP_CALIBRATE: begin
+                    @(negedge hclk);
+                    at = cycle + 5;
+                    while ((at - stream_origin) % 4 != longint'(step[31:0])) begin
+                        at += 5;
+                    end
+                    trial_start[int'(step[91:80])] = at;
+                    write_at(at, step[75:64], step[63:32], $sformatf("step %0d", i));
+                    check_answer_by(deadline, i);
+                end
+                STEP_TRIAL: begin
+                    reg_read(step[75:64], data);
+                    trial_count[int'(step[63:32])] = data;
+                    check_answer_by(deadline, i);
+                end
+                STEP_TARGET: begin
+                    target_step(i, step);
+                end
+                STEP_STOP: begin
+                    stop_slot = longint'(step[63:32]);
+                end
+                default: begin
+                    fail($sformatf("step %0d: no step kind %0d", i, kind));
+                end
+            endcase
+        end
+    endtask
+
+    task automatic run_clip_case(string name);
+        longint limit;
+
+        load_case(name);
+        load_steps(name);
+        check_taps(name);
+        apply_setup();
+        stream_start(int'(info[INFO_LEAD]));
+        run_steps();
+        if (stop_slot >= 0) begin
+            limit = stream_origin + 4 * stop_slot + 400;
+            while (expected_index < expected_count && cycle < limit) begin
+                @(negedge clk);
+            end
+            if (expected_index < expected_count) begin
+                fail($sformatf("%s: outputs still due after the stream stopped", name));
+            end
+            stream_running = 1'b0;
+            stimulus_loop = 1'b0;
+            repeat_slots = 0;
+        end else begin
+            stream_finish();
+        end
+        check_final_reads(name);
+        $display("%s: %0d outputs checked, latency %0d to %0d cycles, %0d took the changed setting", name,
+                 outputs_seen, latency_min, latency_max, outputs_alt);
+        if (latency_samples > 0 && latency_min != latency_max) begin
+            fail($sformatf("%s: latency varies from %0d to %0d", name, latency_min, latency_max));
+        end
+    endtask
+
+    // After the clip stream the count, STATUS[14] and its enable are set, and a core reset
+    // clears all three.
+    task automatic clip_reset();
+        repeat (4) @(negedge hclk);
+        if (irq !== 1'b1) begin
+            fail("irq low before the core reset, with output_clipped set and enabled");
+        end
+        @(negedge hclk);
+        #0.9;
+        rst_n = 1'b0;
+        #(RST_N_MIN_HCLK * 5.0);
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3) @(negedge hclk);
+        if (irq !== 1'b0) begin
+            fail($sformatf("irq is %b after the core reset", irq));
+        end
+        access_after_reset(DOMAIN_CORE, 32'h2C7, "rst_n after the clip stream");
+        reg_check(ADDR_CLIP_COUNT, 32'h0, 32'hFFFF_FFFF, "CLIP_COUNT after the core reset");
+        reg_check(ADDR_STATUS, 32'h0, STATUS_STICKY, "STATUS after the core reset");
+        reg_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after the core reset");
     endtask
 
     // ------------------------------------------------------------------
