@@ -44,7 +44,7 @@ DPD_STIMULUS = [
 ]
 DPD_EXPECTED = [
     ("out_first", 1), ("out_valid", 1), ("out_data", 32), ("check_data", 1),
-    ("coef_read_data", 32), ("bus_read_data", 32), ("bus_error", 1),
+    ("coef_read_data", 32), ("bus_read_data", 32), ("bus_error", 1), ("out_clipped", 1),
 ]
 
 
@@ -80,9 +80,11 @@ def dpd_slots(rng, count):
 
 
 def dpd_prologue():
-    """Directed slots: rounding ties in p1, b3 and the output, one bank each."""
+    """Directed slots: rounding ties in p1, b3 and the output, one bank each, then outputs
+    just inside and beyond both ends of Q1.15 with a(1, 0) just under 2."""
     ties_basis = [pack_iq(16385, 16383), pack_iq(-16385, 16383), pack_iq(32640, 0), pack_iq(0, -32640)]
     ties_output = [pack_iq(8192, -8192), pack_iq(-24576, 24576), pack_iq(8191, 8193)]
+    ends = [pack_iq(16384, -16384), pack_iq(20000, 100), pack_iq(-16385, 16383), pack_iq(100, -20000)]
     cycles = []
 
     def bank(words):
@@ -101,6 +103,8 @@ def dpd_prologue():
     samples(ties_basis * 2)
     bank([(dpd.index_of(3, 0), 0), (0, 1)])
     samples(ties_output * 2)
+    bank([(0, pack_iq(32767, 0))])
+    samples(ends * 2)
     bank([(0, dpd.UNITY)])
     samples([0] * 4)
     return cycles
@@ -172,6 +176,7 @@ def dpd_vectors(memory_taps, seed, slot_count):
         values = dict(out)
         values["check_data"] = int(out["out_data"] is not None)
         values["out_data"] = out["out_data"] or 0
+        values["out_clipped"] = out["out_clipped"] or 0
         expected.append(fields(DPD_EXPECTED, values))
     suffix = f"m{memory_taps}"
     write_hex(f"dpd_{suffix}_stimulus.hex", stimulus, 32, present=127)

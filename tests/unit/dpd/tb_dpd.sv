@@ -19,6 +19,7 @@ module tb_dpd;
     logic         out_first;
     logic         out_valid;
     logic [31:0]  out_data;
+    logic         out_clipped;
     logic [3:0]   coef_read_index;
     logic [31:0]  coef_read_data;
     logic         coef_write_enable;
@@ -48,6 +49,7 @@ module tb_dpd;
         .out_first         (out_first),
         .out_valid         (out_valid),
         .out_data          (out_data),
+        .out_clipped       (out_clipped),
         .coef_read_index   (coef_read_index),
         .coef_read_data    (coef_read_data),
         .coef_write_enable (coef_write_enable),
@@ -83,6 +85,7 @@ module tb_dpd;
 
     int errors = 0;
     int checked_samples = 0;
+    int clipped_samples = 0;
     int cycles = 0;
     int latency_errors = 0;
     int sample_starts [$];
@@ -106,6 +109,10 @@ module tb_dpd;
                     errors++;
                     if (errors < 10) $display("cycle %0d: out_data %08x, expected %08x", c, out_data, want[33:2]);
                 end
+                if (want[34] && out_clipped !== want[100]) begin
+                    errors++;
+                    if (errors < 10) $display("cycle %0d: out_clipped %b, expected %b", c, out_clipped, want[100]);
+                end
                 if (coef_read_data !== want[66:35]) begin
                     errors++;
                     if (errors < 10) $display("cycle %0d: coef_read_data %08x, expected %08x", c, coef_read_data, want[66:35]);
@@ -116,6 +123,7 @@ module tb_dpd;
                 end
                 if (out_first && out_valid && want[34]) begin
                     checked_samples++;
+                    clipped_samples += int'(want[100]);
                 end
             end
 
@@ -140,9 +148,9 @@ module tb_dpd;
             cycles = c + 1;
         end
 
-        $display("dpd MEMORY_TAPS=%0d: %0d cycles, %0d valid samples checked, latency %0d cycles, %0d latency errors",
-                 MEMORY_TAPS, cycles, checked_samples, LATENCY, latency_errors);
-        if (errors == 0 && latency_errors == 0 && checked_samples > 100) begin
+        $display("dpd MEMORY_TAPS=%0d: %0d cycles, %0d valid samples checked (%0d clipped), latency %0d cycles, %0d latency errors",
+                 MEMORY_TAPS, cycles, checked_samples, clipped_samples, LATENCY, latency_errors);
+        if (errors == 0 && latency_errors == 0 && checked_samples > 100 && clipped_samples > 4) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL: %0d mismatches", errors);
