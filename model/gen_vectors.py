@@ -905,8 +905,9 @@ def workload_case(folder, taps):
 
 # output clip count
 
-CLIP_GAIN = 1.5
-CLIP_MEMORY = 1.25
+# The imaginary parts make S1 and S3 nonzero, so that every part sum of a sample differs.
+CLIP_GAIN = 1.5 + 0.2j
+CLIP_MEMORY = 1.25 - 0.15j
 CLIP_SPACING = 15
 IRQ_LEAD = 20
 TARGET_REGION = 24
@@ -918,7 +919,7 @@ SATURATE_PERIODS = 67
 
 
 def clip_settings(memory):
-    """Both CFR stages bypassed and a(1, 0) = 1.5, so that loud samples clip at the output."""
+    """Both CFR stages bypassed and a(1, 0) = 1.5 + 0.2j, so that loud samples clip at the output."""
     settings = top.Settings()
     settings.cfr_bypass = (True, True)
     bank = list(dpd.RESET_BANK)
@@ -935,10 +936,13 @@ def clip_setup(settings, taps, enable):
 
 
 def edge_pair(target, memory):
-    """Parts (earlier, later) of two samples after which the output part rounds to exactly target."""
-    now = round(CLIP_GAIN * 16384)
-    before = round(memory * 16384)
-    centre = round(target / CLIP_GAIN)
+    """Parts (earlier, later) of two samples after which the output part rounds to exactly target.
+
+    The other part of both samples is 0, so only the real parts of a(1, 0) and a(1, 1) reach it.
+    """
+    now = round(CLIP_GAIN.real * 16384)
+    before = round(complex(memory).real * 16384)
+    centre = round(target / CLIP_GAIN.real)
     for later in sorted(range(centre - 4, centre + 5), key=lambda v: abs(v - centre)):
         rest = target * 16384 - 8192 - now * later
         low = -(-rest // before)

@@ -274,7 +274,7 @@ def clip_result(words, memory=0.0, dpd_bypass=False, empty=()):
 
 
 def test_clip_cycle_is_the_cycle_before_the_output():
-    words = [gen.word_of(0.9 * cmath.exp(0.7j * n)) if n % 3 == 0 else gen.word_of(0.2) for n in range(60)]
+    words = [gen.word_of(0.97 * cmath.exp(0.7j * n)) if n % 3 == 0 else gen.word_of(0.2) for n in range(60)]
     result, _ = clip_result(words)
     out = {source: cycle for cycle, source, _ in result.outputs}
     clipped = [n for n in range(60) if n % 3 == 0]
@@ -284,9 +284,9 @@ def test_clip_cycle_is_the_cycle_before_the_output():
 
 
 def test_empty_slot_is_never_counted():
-    # a(1, 1) = 1.25 clips the output of the empty slot after a loud sample, which is not sent
+    # a(1, 1) clips the output of the empty slot after a loud sample, which is not sent
     words = [gen.word_of(0.1), gen.word_of(0.97), 0, gen.word_of(0.1), gen.word_of(0.1)]
-    result, _ = clip_result(words, memory=1.25, empty=[2])
+    result, _ = clip_result(words, memory=gen.CLIP_MEMORY, empty=[2])
     empty = [slot for slot in result.y if slot.source == -1 and slot.clipped]
     assert len(empty) == 1
     assert len(result.clips) == 1
@@ -360,7 +360,7 @@ def test_reset_clears_the_clip_fields():
 
 
 def test_clip_edges_are_reached():
-    result, _ = clip_result([0] * 4 + gen.edge_words(1.25), memory=1.25)
+    result, _ = clip_result([0] * 4 + gen.edge_words(gen.CLIP_MEMORY), memory=gen.CLIP_MEMORY)
     assert gen.clip_edges_reached(result)
-    result, _ = clip_result([0] * 4 + gen.edge_words(1.25)[:12], memory=1.25)
+    result, _ = clip_result([0] * 4 + gen.edge_words(gen.CLIP_MEMORY)[:12], memory=gen.CLIP_MEMORY)
     assert not gen.clip_edges_reached(result)
