@@ -230,6 +230,7 @@ module ahb_tb;
         .relock            (relock),
         .phase_locked      (phase_locked),
         .phase_error_event (phase_error_event),
+        .output_clipped    (1'b0),
         .capture_start     (capture_start),
         .capture_busy      (capture_busy),
         .capture_done      (capture_done),
