@@ -1085,32 +1085,32 @@ def clip_case(folder, taps):
                 (STEP_READ, enable, 0, 0xFFFFFFFF), (STEP_WRITE, status, top.STATUS_STICKY & ~clip), (STEP_IRQ,),
                 (STEP_WRITE, status, clip), (STEP_IRQ,),
                 (STEP_WRITE, top.ADDR_CONTROL, control | top.CONTROL_DPD_BYPASS)])
-    bypassed = len(case.slots)
+    first_bypassed = len(case.slots)
     corners = [pack_iq(i, q) for i in (-32768, 32767) for q in (-32768, 32767)]
     layout.add(corners * 2)
     layout.add_loud(150, empty_every=5)
-    bypassed = range(bypassed, len(case.slots))
+    bypassed = range(first_bypassed, len(case.slots))
     layout.gap([(STEP_READ, count, 0, 0xFFFFFFFF), (STEP_READ, status, 0, top.STATUS_STICKY), (STEP_IRQ,),
                 (STEP_WRITE, top.ADDR_CONTROL, control)])
     layout.add_loud(120, empty_every=4)
     layout.add_quiet(20)
 
-    early = case.run()
-    runs = (case.early, case.result)
-    if early.phase_errors:
+    result = case.run()
+    runs = (case.early, result)
+    if result.phase_errors:
         raise AssertionError("clip: the stream must keep its phase")
     if runs[0].clips != runs[1].clips:
         raise AssertionError("clip: the clipped samples depend on when a write lands")
-    if not clip_edges_reached(early):
+    if not clip_edges_reached(result):
         raise AssertionError("clip: the edges of Q1.15 are not all reached")
-    if sum(1 for slot in early.y if slot.clipped and not slot.valid) < 3:
+    if sum(1 for slot in result.y if slot.clipped and not slot.valid) < 3:
         raise AssertionError("clip: too few empty slots whose taps clip")
     for run in runs:
         outputs = {source: data for _, source, data in run.outputs}
         if any(outputs[n] != case.slots[n].tx_data for n in bypassed if n in outputs):
             raise AssertionError("clip: a sample of the bypassed burst changed")
     fill_clip_steps(case, runs)
-    final = top.clip_timeline(early.clips, clip_writes(case, True), [(1 << 40, count), (1 << 40, status)])
+    final = top.clip_timeline(result.clips, clip_writes(case, True), [(1 << 40, count), (1 << 40, status)])
     case.reads = [read_word(count, final[0]), read_word(status, final[1], top.STATUS_STICKY),
                   read_word(enable, clip)]
     case.write(folder)
@@ -1169,7 +1169,8 @@ def clip_exact_case(folder, taps):
                      and not (burst <= y.source < end and top.bypass_reaches(landing + 1, x.start))]
             values = set()
             for late in (False, True):
-                values.update(top.clip_timeline(clips, clip_writes(case, late), [(4 * read + late * ACTION_WINDOW, count)]))
+                probe = (4 * read + late * ACTION_WINDOW, count)
+                values.update(top.clip_timeline(clips, clip_writes(case, late), [probe]))
             if len(values) != 1:
                 raise AssertionError("clip_exact: a trial read depends on where it lands")
             table.append(values.pop())
@@ -1215,7 +1216,7 @@ def clip_saturate_case(folder, taps):
     last = stop - SATURATE_PERIOD
     whole = top.Chain(settings, taps).run(period * SATURATE_PERIODS)
     if max(y.start for y in whole.y if y.valid and y.source < last) >= 4 * (last + layout.lag + 2 * CLIP_SPACING):
-        raise AssertionError("clip_saturate: the stop is taken before the last period's outputs")
+        raise AssertionError("clip_saturate: the stop comes before the outputs of the period before it")
     quiet = SATURATE_LOUD + layout.lag + 2
     count = top.ADDR_CLIP_COUNT
     case.steps = [(last - SATURATE_PERIOD + quiet, STEP_READ, count, 0, 0xFFFFFFFF, 0),
