@@ -2512,6 +2512,7 @@ module kolwezi_dpd_tb;
     // After the clip stream the count, STATUS[14] and its enable are set, and a core reset
     // clears all three.
     task automatic clip_reset();
+        reg_check(ADDR_STATUS, 32'h1 << STATUS_OUTPUT_CLIPPED, STATUS_STICKY, "STATUS before the core reset");
         repeat (4) @(negedge hclk);
         if (irq !== 1'b1) begin
             fail("irq low before the core reset, with output_clipped set and enabled");
