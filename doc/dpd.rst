@@ -55,6 +55,13 @@ Shifts are arithmetic. The sums are formed modulo 2^36 in carry-save form.
 The true real or imaginary sum is bounded by 2 * 3 * M * 2^30 <= 24 * 2^30,
 well inside 36-bit two's complement, so the modular sum is the exact sum.
 
+The narrowing of y is the only one that the unit reports. A part of y is
+*clipped* when its rounded sum (sum + 2^13) >> 14 lies outside -32768 ..
+32767, so that the saturation changed it. A part that rounds to exactly
+32767 or -32768 is not clipped. ``out_clipped`` is 1 for an output whose I
+or Q part is clipped, and the control unit counts these samples, as the
+interface chapter describes under "Commands and status".
+
 A sample of magnitude 1.0 gives p1 = p2 = 0x8000 and b3 = b5 = x. With the
 reset bank, a(1, 0) = 1.0 and all others 0, the output equals the input. For
 example x = 0x1000_F000 (I = -4096, Q = 4096) gives p1 = 0x0400, p2 = 0x0020,
@@ -90,19 +97,24 @@ t+14       -                                           carry-save pairs of all t
 t+15       -                                           S0 = sum of phase 0 products resolved
 t+16       -                                           S1 resolved, negated
 t+17       -                                           S0 - S1 + 2^13
-t+18       -                                           real part saturated
+t+18       -                                           real part saturated, its clip flag formed
 t+19       -                                           S2 + S3 + 2^13
-t+20       -                                           imaginary part saturated, ``out_data`` loaded
-t+21       -                                           ``out_first``, ``out_valid`` and ``out_data``
+t+20       -                                           imaginary part saturated, ``out_data`` and
+                                                       both clip flags loaded
+t+21       -                                           ``out_first``, ``out_valid``, ``out_data`` and
+                                                       ``out_clipped``
 =========  ==========================================  =============================================
 
 The latency of the unit is therefore L_DPD = 21 cycles from ``in_first`` to
 ``out_first``, the same in bypass and for every value of ``MEMORY_TAPS``.
 ``out_valid`` is ``in_valid`` delayed by 21 cycles and changes only with
-``out_first``. ``out_data`` is held from ``out_first`` to the next
-``out_first``. With the input and output registers, a sample whose
-``tx_in_tvalid`` is high in cycle c leaves with ``tx_out_tvalid`` in cycle
-c + 23 + 2 * L_CFR.
+``out_first``. ``out_data`` and ``out_clipped`` are held from ``out_first``
+to the next ``out_first``. The clip flag of the real part goes through the
+same two delay registers as the saturated real part, and each flag is
+loaded with the half of ``out_data`` that it belongs to, so ``out_clipped``
+always describes the ``out_data`` beside it. With the input and output
+registers, a sample whose ``tx_in_tvalid`` is high in cycle c leaves with
+``tx_out_tvalid`` in cycle c + 23 + 2 * L_CFR.
 
 Each 16 x 16 product takes two register stages after its registered
 operands. The first reduces the radix-4 Booth partial products to a
@@ -196,7 +208,9 @@ latency. The unit does this by replacing the active bank with a(1, 0) = 1.0
 and all others 0 on the multiplier inputs, which by the rounding rule above
 gives y = x bit for bit. The tap delay keeps filling with the real basis
 sets, so the polynomial is correct from the first sample after bypass is
-cleared.
+cleared. Because y = x, no part of a bypassed output is clipped and
+``out_clipped`` stays 0. This is why bypassed samples are never counted,
+although the count has no bypass condition of its own.
 
 ``bypass`` is sampled together with the basis set and the bank: the level
 during cycle t + 11 decides for the sample whose ``in_first`` is in cycle t.
@@ -218,6 +232,7 @@ in_data             32     in   I in 15:0, Q in 31:16, Q1.15
 out_first           1      out  slot stream to ``u_output``, 21 cycles later
 out_valid           1      out
 out_data            32     out
+out_clipped         1      out  the I or Q part of ``out_data`` is clipped
 coef_read_index     4      in   engine read, index 4o + m
 coef_read_data      32     out  shadow word, one cycle later
 coef_write_enable   1      in   engine write
@@ -300,6 +315,13 @@ The output stage (``u_output``) has a latency of one cycle.
 ``out_data`` of cycle c. In every other cycle ``tx_out_tdata`` is 0. Both are
 0 during reset.
 
+In that same cycle c the top level passes ``out_first``, ``out_valid`` and
+``out_clipped``, ANDed, to the control unit as ``output_clipped``, which
+counts the sample in CLIP_COUNT and sets STATUS output_clipped at the end of
+c. A sample is therefore counted one cycle before it appears on
+``tx_out_tdata``, and an empty slot is never counted, whatever its
+``out_clipped``.
+
 Pulse store
 -----------
 
@@ -345,9 +367,10 @@ MEMORY_TAPS    Cells   Registers  Comment
 Verification
 ------------
 
-``model/dpd.py`` is the bit-exact model: ``Predistorter`` works per slot, and
-``PredistorterPorts`` adds the cycle timing of this chapter (latency, swap,
-bypass, bus and engine ports). ``model/stream.py`` models the input and
+``model/dpd.py`` is the bit-exact model: ``Predistorter`` works per slot and
+keeps the clip flags of its last output, and ``PredistorterPorts`` adds the
+cycle timing of this chapter (latency, swap, bypass, ``out_clipped``, bus and
+engine ports). ``model/stream.py`` models the input and
 output registers cycle by cycle. The model tests run with
 ``python3 -m pytest model/tests/test_dpd.py model/tests/test_stream.py``.
 
@@ -357,5 +380,7 @@ with vectors that ``tests/unit/dpd/make_vectors.py`` writes into
 ``tests/cases/dpd`` from the models. The ``u_dpd`` vectors contain rounding
 ties at every narrowing point, full-scale and saturating samples, empty and
 cut slots, swaps, bypass changes, engine and bus traffic and refused
-writes. ``tests/unit/dpd/run.sh`` runs them with Icarus, or with Verilator
-when given ``verilator``.
+writes. ``out_clipped`` is compared wherever ``out_data`` is, and a bank
+with a(1, 0) just under 2 gives outputs that round to 32767 and just beyond
+both ends of Q1.15. ``tests/unit/dpd/run.sh`` runs them with Icarus, or
+with Verilator when given ``verilator``.

@@ -192,8 +192,8 @@ Offset   Name             Access  Reset       Fields
                                               sticky, write 1 to clear: [8] phase_error,
                                               [9] capture_done, [10] capture_invalid,
                                               [11] update_done, [12] command_rejected,
-                                              [13] swap_done
-0x014    IRQ_ENABLE       RW      0           [13:8] enables for the sticky bits
+                                              [13] swap_done, [14] output_clipped
+0x014    IRQ_ENABLE       RW      0           [14:8] enables for the sticky bits
 0x018    CAPTURE_DELAY    RW      0           [9:0] feedback delay in slots
 0x01C    LOOP_GAIN        RW      0x00004000  [15:0] I, [31:16] Q, Q2.14
 0x020    STEP_SHIFT       RW      26          [4:0] s
@@ -202,6 +202,9 @@ Offset   Name             Access  Reset       Fields
                                               [14:10] order 5
 0x02C    UPDATE_CYCLES    RO      0           [23:0] clk cycles of the last update, from
                                               its start to its end, saturating
+0x030    CLIP_COUNT       RO/WC   0           [15:0] transmit-out samples clipped by the
+                                              predistorter since the last clear,
+                                              saturating at 0xFFFF; a write clears
 =======  ===============  ======  ==========  ==========================================
 
 ``irq`` is high while any sticky status bit is set whose enable is set. It
@@ -234,6 +237,17 @@ capture_invalid is set as well. If it is valid and CONTROL adapt_enable is 1,
 an update starts in the next cycle. When an update ends, update_done is set
 and UPDATE_CYCLES takes the number of ``clk`` cycles from its start to its
 end. Every off-phase valid that is dropped sets phase_error.
+
+A transmit-out sample is clipped when the narrowing of its I or Q part in
+the predistorter saturated, which the predistorter chapter defines. It is
+counted in CLIP_COUNT and sets output_clipped in the cycle it enters the
+output registers, one cycle before it appears on ``tx_out_tdata``. Empty
+slots are never counted. Samples that the predistorter passes in bypass
+(CONTROL dpd_bypass) are not counted either, because bypass gives the input
+sample exactly and its narrowing therefore cannot saturate. There is no
+separate bypass condition in the count. A write of any value to CLIP_COUNT
+clears it. CLIP_COUNT, output_clipped and its enable return to 0 with the
+core reset (``rst_n``) and keep their values through ``hresetn``.
 
 A sticky bit that is set and cleared in the same cycle stays set, so no event
 is lost.
@@ -315,8 +329,19 @@ request is performed whole.
 | STATUS write 1 to clear in the   | the bit stays set                                  |
 | cycle an event sets the same bit |                                                    |
 +----------------------------------+----------------------------------------------------+
+| STATUS write 1 to clear          | output_clipped stays set, as for the other sticky  |
+| output_clipped in the cycle a    | bits                                               |
+| clipped sample is counted        |                                                    |
++----------------------------------+----------------------------------------------------+
+| CLIP_COUNT write in the cycle a  | CLIP_COUNT is 1 afterwards. The clear comes first  |
+| clipped sample is counted        | and the sample is counted after it, so no sample   |
+|                                  | is lost.                                           |
++----------------------------------+----------------------------------------------------+
 | STATUS read in the cycle an      | order free                                         |
 | event sets a bit                 |                                                    |
++----------------------------------+----------------------------------------------------+
+| CLIP_COUNT read in the cycle a   | order free                                         |
+| clipped sample is counted        |                                                    |
 +----------------------------------+----------------------------------------------------+
 
 Resets during a transfer

@@ -73,7 +73,8 @@ both edges, so no ``hclk`` logic sees an asynchronous change.
 What a reset of one domain does:
 
 * ``rst_n`` alone: every ``clk`` register returns to its reset value,
-  including thresholds, pulse, both coefficient banks and the phase lock.
+  including thresholds, pulse, both coefficient banks, the clip count and
+  the phase lock.
   While it is in reset, stream inputs are ignored and ``tx_out_tvalid`` is
   0. The first valid after the reset ends locks the phase again. Until the
   flag has passed back to ``hclk``, two ``hclk`` edges after the reset ends,

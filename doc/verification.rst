@@ -8,7 +8,7 @@ Reference model and vectors
 ---------------------------
 
 ``model/kolwezi.py`` is the bit-exact model of the specification. Its own
-tests (``python3 -m pytest model/tests``, 99 tests) hold it to the number
+tests (``python3 -m pytest model/tests``, 122 tests) hold it to the number
 formats, rounding and saturation points of the specification.
 ``model/gen_vectors.py`` writes every run's stimulus, register actions and
 expected output into ``tests/cases/``; each file there says that it is
@@ -105,6 +105,66 @@ test-check-floorplan-routed``), which adds one signal wire on M8 to a copy
 of the routed database: on the final database of run 06 the check failed
 with ``MISS  1 wires or vias lie above M7``, as it should. The moved-pin
 case still fails as it should.
+
+Output clip count
+^^^^^^^^^^^^^^^^^
+
+``registers`` reads CLIP_COUNT at reset and every bit of IRQ_ENABLE[14:8]
+back, ``reset_core`` reads CLIP_COUNT after the core reset, and every case
+that reads its counters at the end compares CLIP_COUNT with the model (12
+clipped samples in ``peaks`` and in ``bypass``, none in the others). The
+``bypass`` run then goes on with three clip cases, with both CFR stages
+bypassed and a(1, 0) = 1.5 + 0.2j.
+
+=============  ===========================================================
+Case           Checks
+=============  ===========================================================
+clip           Clipping traffic with empty slots whose taps clip, and
+               outputs at and just beyond both ends of Q1.15 in I and Q.
+               CLIP_COUNT and STATUS are read in quiet gaps, the count is
+               cleared in mid-traffic, irq follows IRQ_ENABLE[14] and the
+               status clear, and a burst in dpd_bypass counts nothing. A
+               core reset then clears the count, the bit and its enable.
+clip_exact     Four bypass writes, one on each phase of the slot, find the
+               cycle in which u_ctrl performs a write. CLIP_COUNT and
+               STATUS[14] writes then land one cycle before, in and one
+               cycle after the cycle a lone clipped sample is counted.
+clip_saturate  A looped stream of 68,608 slots, 66,464 of them clipped. The
+               count reads 65,472 in the last quiet stretch before it
+               saturates, then 0xFFFF.
+=============  ===========================================================
+
+The model writes every step with the value it expects, and checks that
+each read gives that value wherever its access lands in its window.
+``tests/cases/bench_clip_bad.sh`` builds the bench on RTL that breaks
+either same-cycle rule and needs the matching clip_exact step to fail, and
+``tests/cases/unit_dpd_clip_bad.sh`` does the same for the flag compare of
+the u_dpd unit bench.
+
+On commit ``0188c7c``, with the clip cases, ``signoff run --only
+lock,design,bench,coverage,mutants`` passed all five checks: bench 16 of
+16, coverage 99.8% of lines (2,153 of 2,157) and 99.7% of branches (1,154
+of 1,157), with no point of the new logic left out, and mutants 30 of 30
+and 18 of 20 in control logic. Its draw is run 13's, since the draw follows
+each expression's own text, and it holds no mutant in the new logic. The
+twelve runs took 3.9 s together there, 1.25 s of it in ``bypass`` (296 us
+simulated), against 2.0 s in run 13's sign-off. Two other draws of the
+mutants check alone (``--seed 1`` and ``--seed 2``) hold four mutants of
+the new logic: the load of the imaginary flag inverted, that flag stuck at
+0 in its register and in the OR, and ``y_first && y_valid`` stuck at 1 in
+``output_clipped``. ``peaks`` catches all four through its CLIP_COUNT read.
+Both draws pass their bars (29 of 30 and 19 of 20, then 30 of 30 and 19 of
+20), and their survivors lie in the adaptation engine and the CFR stages.
+
+Twenty mutants of the new logic, each built into the bench alone, cover
+what the default draw leaves out: the two same-cycle rules, the saturation
+(lost, or one step early), a write that does not clear, the count without
+``y_valid`` or ``y_first``, both clip thresholds one step in, each half's
+flag dropped or taken one register off, bit 14 left out of irq, bit 0 of
+the read path, a lost reset of the count, of STATUS[14] and of its enable,
+and STATUS[14] never set. The bypass run catches all of them but one, which
+forces ``load_high`` and is equivalent at the ports, as sign-off proves for
+the same change.
 
 Mutants that no test can catch
 ------------------------------
@@ -239,3 +299,6 @@ Weaknesses
 * The crossings of the S1 and S2 review cases are races that zero-delay
   simulation cannot show; the runs check the behaviour of the fixed
   structure, and sign-off's ``crossings`` group checks the structure.
+* The layout is still release 1.1's, without the clip count, so the bypass,
+  peaks and registers runs cannot pass gatesim on its netlists until the
+  layout is brought to the RTL. gatesim was not run on the clip count.
