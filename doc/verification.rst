@@ -141,17 +141,19 @@ either same-cycle rule and needs the matching clip_exact step to fail, and
 ``tests/cases/unit_dpd_clip_bad.sh`` does the same for the flag compare of
 the u_dpd unit bench.
 
-On commit ``0188c7c``, with the clip cases, ``signoff run --only
+On commit ``00258ae``, with the clip cases, ``signoff run --only
 lock,design,bench,coverage,mutants`` passed all five checks: bench 16 of
 16, coverage 99.8% of lines (2,153 of 2,157) and 99.7% of branches (1,154
 of 1,157), with no point of the new logic left out, and mutants 30 of 30
 and 18 of 20 in control logic. Its draw is run 13's, since the draw follows
 each expression's own text, and it holds no mutant in the new logic. The
-twelve runs took 3.9 s together there, 1.25 s of it in ``bypass`` (296 us
-simulated), against 2.0 s in run 13's sign-off. Two other draws of the
-mutants check alone (``--seed 1`` and ``--seed 2``) hold four mutants of
-the new logic: the load of the imaginary flag inverted, that flag stuck at
-0 in its register and in the OR, and ``y_first && y_valid`` stuck at 1 in
+twelve runs took 4.7 s together there, 1.23 s of it in ``bypass`` (296 us
+simulated), and 3.9 s in the same check on ``0188c7c``, against 2.0 s in
+run 13's sign-off. The machine was shared, and ``update`` alone took 0.74 s
+in one and 1.68 s in the other. Two other draws of the mutants check alone
+(``--seed 1`` and ``--seed 2``, on ``0188c7c``) hold four mutants of the
+new logic: the load of the imaginary flag inverted, that flag stuck at 0 in
+its register and in the OR, and ``y_first && y_valid`` stuck at 1 in
 ``output_clipped``. ``peaks`` catches all four through its CLIP_COUNT read.
 Both draws pass their bars (29 of 30 and 19 of 20, then 30 of 30 and 19 of
 20), and their survivors lie in the adaptation engine and the CFR stages.
