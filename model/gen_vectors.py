@@ -598,15 +598,27 @@ def bypass_case(folder, taps):
 
 # SRAM windows
 
+WINDOWS_DELAY = 5
+
+
 def windows_case(folder, taps):
-    words = band_limited(700, 0.3, 61)
-    feedback = band_limited(700, 0.3, 62)
-    settings = top.Settings()
-    settings.capture_delay = 5
-    case = Case("windows", taps, settings, stream_of(words, phase=0, feedback=feedback))
-    case.info[8] = 40
-    case.info[9] = fb_offset(settings.capture_delay)
-    case.run()
+    words = band_limited(700, 0.3, 61) + band_limited(400, 0.3, 63)
+    feedback = band_limited(700, 0.3, 62) + band_limited(400, 0.3, 64)
+    case = Case("windows", taps, top.Settings(), stream_of(words, phase=0, feedback=feedback))
+    # a capture at the reset CAPTURE_DELAY of 0 from slot 40, then one at WINDOWS_DELAY from slot 800
+    case.info.update({8: 800, 9: fb_offset(WINDOWS_DELAY), 10: 40, 11: fb_offset(0), 14: WINDOWS_DELAY})
+    result = case.run()
+
+    # The first feedback sample at delay 0 is taken in the cycle of the first x_first, which
+    # falls inside its feedback slot, so the input stage must still hold it there.
+    for start in range(case.info[10] + ACTION_WINDOW // 4):
+        first = result.x2[start]
+        fb_slot = max(n for n, slot in enumerate(result.fb) if slot.start <= first.start)
+        if first.start == result.fb[fb_slot].start:
+            raise AssertionError("windows: the first x_first must fall inside a feedback slot")
+        _, fb_ram, valid = top.capture_images(result, start, 0)
+        if not valid or fb_ram != feedback[first.source + fb_offset(0):][:adapt.SAMPLES]:
+            raise AssertionError(f"windows: the feedback record of slot {start} at delay 0 is not the stream's")
     case.write(folder)
 
 

@@ -1787,11 +1787,50 @@ module kolwezi_dpd_tb;
             end
         end
 
-        // capture: the windows refuse access until it ends, then the first access works
         load_case("windows");
         check_taps("windows");
         apply_setup();
         stream_start(int'(info[INFO_LEAD]));
+
+        // At the reset CAPTURE_DELAY of 0 the first feedback sample is taken in the cycle of the
+        // first x_first, two cycles into its feedback slot, so the slot must still hold it there.
+        wait_slot(int'(info[10]));
+        clear_status();
+        reg_write(ADDR_COMMAND, COMMAND_CAPTURE);
+        wait_status(STATUS_CAPTURE_DONE, 1'b1, 6000, "capture at delay 0", status);
+        if (status[STATUS_CAPTURE_INVALID]) begin
+            fail($sformatf("capture at delay 0: STATUS %08h", status));
+        end
+        for (int i = 0; i < 8; i++) begin
+            reg_read(ADDR_CAPTURE_X + 12'(4 * i), x_words[i]);
+            reg_read(ADDR_CAPTURE_FB + 12'(4 * i), fb_words[i]);
+        end
+        start = -1;
+        for (int k = 0; k + 8 <= stimulus_count && start < 0; k++) begin
+            if (stimulus[k][63:32] === x_words[0] && stimulus[k + 1][63:32] === x_words[1] && stimulus[k + 2][63:32] === x_words[2]) begin
+                start = k;
+            end
+        end
+        fb_offset = int'(info[11]);
+        if (start < 0) begin
+            fail($sformatf("captured x %08h %08h %08h at delay 0 is not in the stream", x_words[0], x_words[1],
+                           x_words[2]));
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                if (x_words[i] !== stimulus[start + i][63:32]) begin
+                    fail($sformatf("x capture word %0d at delay 0 is %08h, stream slot %0d holds %08h", i, x_words[i],
+                                   start + i, stimulus[start + i][63:32]));
+                end else if (fb_words[i] !== stimulus[start + fb_offset + i][31:0]) begin
+                    fail($sformatf("feedback capture word %0d at delay 0 is %08h, stream slot %0d holds %08h", i,
+                                   fb_words[i], start + fb_offset + i, stimulus[start + fb_offset + i][31:0]));
+                end
+            end
+            $display("windows: capture at delay 0 from stream slot %0d, feedback from slot %0d", start,
+                     start + fb_offset);
+        end
+        reg_write(ADDR_CAPTURE_DELAY, info[14]);
+
+        // capture: the windows refuse access until it ends, then the first access works
         wait_slot(int'(info[8]));
         clear_status();
         reg_write(ADDR_COMMAND, COMMAND_CAPTURE);
