@@ -176,10 +176,15 @@ own-checks: $(BUILD)/views.done $(HANDOFF)/manifest.txt
 
 # Equivalence proofs of the mutants that no test can catch, then the same
 # proofs on bad inputs, which must fail. The longest task, mutant 91's basis,
-# took 9 minutes, and 20 on an earlier form of its harness.
+# took 9 minutes, and 20 on an earlier form of its harness. Mutant 104 is not
+# equivalent: a simulation shows it beside the block, then an unchanged copy
+# that must show no difference.
+FORMAL_JOBS ?= 6
 formal:
-	FORMAL_JOBS=6 tests/formal/run.sh $(BUILD)/formal good
-	FORMAL_JOBS=6 tests/formal/run.sh $(BUILD)/formal bad
+	FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run.sh $(BUILD)/formal good
+	FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run.sh $(BUILD)/formal bad
+	tests/formal/mutant_104/witness.sh $(BUILD)/formal/witness good
+	tests/formal/mutant_104/witness.sh $(BUILD)/formal/witness bad
 
 # Both run even when the first fails, so every miss of a run is listed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
