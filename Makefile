@@ -176,9 +176,9 @@ own-checks: $(BUILD)/views.done $(HANDOFF)/manifest.txt
 
 # Equivalence proofs of the mutants that no test can catch, then the same
 # proofs on bad inputs, which must fail. The longest task, mutant 91's basis,
-# took 9 minutes, and 20 on an earlier form of its harness. Mutant 104 is not
-# equivalent: a simulation shows it beside the block, then an unchanged copy
-# that must show no difference.
+# takes 10 to 12 minutes, and took 20 on an earlier form of its harness.
+# Mutant 104 is not equivalent: a simulation shows it beside the block, then
+# an unchanged copy that must show no difference.
 FORMAL_JOBS ?= 6
 formal:
 	FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run.sh $(BUILD)/formal good

@@ -23,7 +23,10 @@ against the model's files, with a watchdog in each run. Its twelve runs
 stream that prints the four figures the goals read), ``reset_core``,
 ``reset_ahb``, ``reset_both``, ``registers``, ``windows``, ``phase``,
 ``peaks``, ``bypass``, ``converge``, ``conflicts`` and ``update``. The
-design-review table names the run that covers each finding.
+design-review table names the run that covers each finding. ``windows``
+captures once at the reset CAPTURE_DELAY of 0 before its capture at 5, since
+at 0 the first feedback sample is taken in the cycle of the first
+``x_first``, two cycles into its feedback slot.
 
 Sign-off's function groups on the RTL of commit ``c516a0e`` (``signoff run
 --only lock,design,bench,mutants`` and ``--only coverage,size``):
@@ -122,7 +125,8 @@ sign-off's own mutant proofs take it, no input sequence tells either one
 apart from the original. A miter of the whole block is far beyond the
 solvers, so each proof is split into three SBY tasks on a few units, and
 the steps between the tasks are read from the RTL. ``make formal`` runs the
-six tasks, then each of them again on a bad input, where it must fail.
+six tasks and the four of mutant 109 (below), then each of them again on a
+bad input, where it must fail.
 ``tests/formal/run.sh`` writes the mutated modules with ``sed``, reads each
 task's verdict from SBY's status file, and counts a task that errors, times
 out (one hour) or gives no verdict as a failure.
@@ -204,28 +208,177 @@ loads       the loads claimed in cycle 9 (z3 finds the
             counterexample, pdr not in good time)
 ==========  ======================================================
 
-``make formal`` on commit ``dd68dbe`` gave ``FORMAL PASS`` for both sets:
-
-========  =============  ===========  ==============  ===========
-Task      Mutant         Time         Bad input       Time
-========  =============  ===========  ==============  ===========
-stream    PASS           3 s          FAIL            7 s
-stage     PASS           3 s          FAIL            45 s
-basis     PASS           516 s        FAIL            25 s
-input     PASS           0 s          FAIL            0 s
-front     PASS           56 s         FAIL            6 s
-loads     PASS           4 s          FAIL            3 s
-========  =============  ===========  ==============  ===========
-
-The basis task took 1,235 s on its harness as it stood before the bad case
-was added, so its time follows small changes in the netlist.
-
 Both mutants are therefore listed as equivalent. Sign-off's mutants check
 still counts them as survivors, since its own proof gives up after about a
 minute, and its bars pass with them (30 of 30, 18 of 20 in control logic).
 The steps between the tasks rest on reading the RTL, and every task starts
 from zeros, so a mutant that shows only from some other power-up state is
 not covered.
+
+Seed-7 draw
+^^^^^^^^^^^
+
+A second draw, ``signoff run signoff/kolwezi_dpd.toml --only mutants --seed
+7`` on release 1.1's RTL (commit ``7f29967``), left three control-logic
+mutants that no run caught:
+
+* 103, ``rtl/input_stage.sv`` line 86: ``u_input.slot_start`` stuck at 1 as
+  the condition that loads ``u_input.fb_data``.
+* 104, ``rtl/cfr_subtractor.sv`` line 25:
+  ``u_cfr0.u_subtractor.output_strobe_low`` stuck at 1.
+* 109, ``rtl/cfr_peak_detector.sv`` line 63:
+  ``u_cfr1.u_detector.strobe_low`` stuck at 1.
+
+Its draw over all modules also left three (1, 10 and 17, in the power sum
+of u_cfr1's peak detector, the normalization shift of u_cfr0's peak scaler
+and the PEAK_COUNT address decode of u_cfr0's registers), which were not
+examined here, and its bar passes with them (27 of 30).
+
+The draw was not run on the RTL of commit ``d9c8a1f`` and later, because
+the ``registers`` run fails there (the model does not have the clip count
+yet, so IRQ_ENABLE reads back ``00007F00`` against ``00003F00``), and the
+mutants check needs every run to pass on the unchanged RTL first.
+
+Mutant 103 is caught by the ``windows`` run. Its ``fb_data`` loads in every
+cycle, so it holds the feedback sample only in the first cycle of a slot
+and 0 after it. u_capture takes ``fb_data`` in a cycle with ``fb_first``
+set, except for the first sample of a capture with CAPTURE_DELAY 0, which
+it takes in the cycle of the first ``x_first``. u_cfr1's output lags
+u_input by 158 cycles, 39 slots and two cycles, so that is the third cycle
+of the feedback slot, and the mutant writes 0 in place of a valid sample.
+No run captured with delay 0 before. ``windows`` now captures at the reset
+value first and compares eight x and feedback words with the stream, then
+writes CAPTURE_DELAY 5 for its capture of all 256 words. On the mutant it
+fails with ``feedback capture word 0 at delay 0 is 00000000, stream slot 55
+holds 06d51719``, while the other runs that capture pass. The seed-7 draw
+with this change counts 103 as caught by ``windows`` and passes its bars
+(control logic 18 of 20, one more proved equivalent by sign-off, 104 and
+109 left).
+
+Mutant 104 changes the outputs, but only where the model does not follow
+the design, so no run can catch it. u_cfr0's output register then loads
+its low half in every cycle, which differs from the original only in the
+last cycle of a slot longer than one cycle (the stage task of mutant 91
+shows this for any CFR stage, since its inputs are free). u_cfr1 reads that
+half only into its squares pipeline, and the changed power reaches its
+peak error in cycle 9 of the next slot. A generator loads the peak error
+two cycles after a peak decision, which comes in cycle 4 of the slot after
+the candidate's. Slots of one to three cycles never come two in a row (the
+stream task of mutant 91), so a generator loads the changed value only
+after a candidate in a slot of three cycles that follows a longer one. A
+slot that a lock move shortens is empty, so such a candidate needs u_cfr0's
+delay line to lose its order. The specification's chapter on the CFR
+stages allows that when two slots are shortened within 20 slots (section
+Slot timing), and the model does not represent it.
+
+``tests/formal/mutant_104/witness.sh`` simulates the block beside a copy
+with the mutant in u_cfr0. It sets the thresholds to 0.3 and 0.2, loads the
+bench's cancellation pulse and writes COMMAND with relock twice back to
+back, which gives two relocks 40 cycles apart. The first relock meets the
+first valid after the reset, which cuts its empty slot to three cycles and
+leaves the lock open. A valid in phase 2 of the next empty slot cuts that
+slot to two cycles and locks, and after the second relock a valid in phase
+1 of an empty slot cuts it to one cycle. These three cuts within 20 slots
+overfill u_cfr0's delay line, and u_cfr1 sees a later sample in the
+three-cycle slot that begins in cycle 1661 of the simulation. It decides a
+peak in cycle 1668, and in cycle 1670 generator 2 loads the peak error
+``E6EF4128`` in the block and ``E6C2419C`` in the mutant. ``tx_out`` then
+differs in 16 cycles from cycle 1734 on. With an unchanged copy in place of the mutant
+the same simulation shows no difference. Mutant 104 is therefore not
+equivalent and stays a survivor. With fewer than three lock moves within
+20 slots u_cfr1 never sees a sample in a slot shorter than four cycles and
+the mutant changes no output, but that rests on reading the RTL and was
+not proved.
+
+Mutant 109 is equivalent. The low half of u_cfr1's held power then loads
+in every cycle, so at a peak decision it holds the power of the cycle
+before rather than that of the last decision, and the two agree because
+u_cfr1's sample holds for its whole slot.
+
+=========  =====================================  ======================
+Task       Claim                                  Engine
+=========  =====================================  ======================
+hold       u_cfr0 with the inputs of its          abc pdr
+           subtractor cut to free values: the
+           output sample changes only into a
+           cycle with ``out_first`` set and is 0
+           in the cycle after a reset, and no
+           slot begins in the five cycles after
+           a reset
+products   u_cfr1 on such a stream: after a       abc pdr
+           reset its squares pipeline fills with
+           the sample 0, and later each partial
+           product keeps its value while the
+           sample does
+squares    With the claims of products assumed,   k-induction on z3
+           the squares and the power keep their   (depth 2)
+           values while their inputs do, so the
+           held power equals the power in every
+           cycle without a strobe
+detector   u_cfr1 beside the mutated detector,    k-induction on z3
+           with the claims of products and        (depth 2)
+           squares assumed: pipelines and
+           strobes agree, ``peak`` and
+           ``candidate`` in every cycle, the
+           held power from the fifth cycle after
+           a reset
+=========  =====================================  ======================
+
+The steps read from the RTL are these. u_cfr1's slot stream comes from
+u_cfr0 alone, so the claims of hold are the conditions that the other three
+tasks take. They take them, and the pipeline steps, from one module
+(``tests/formal/mutant_109/steady.sv``), which products and then squares
+assert and the later tasks assume. The mutation changes only
+``power_previous``, which is read only through ``rising``, and that only
+under ``strobe_high`` (``candidate``) and ``strobe_decide`` (``peak``). The
+detector's outputs are ``power``, which the mutation does not touch, and
+``peak``. The products task takes longest because pdr must match the
+squares' partial products before and after a cycle, and k-induction on z3
+gave no verdict on it within five minutes.
+
+Their bad inputs, which must fail:
+
+==========  ======================================================
+Task        Bad input
+==========  ======================================================
+hold        u_cfr0's subtractor with ``output_strobe_high`` stuck
+            at 1
+products    the sample claimed held also in the cycle in which a
+            new one arrives
+squares     the held power claimed equal to the power also in a
+            strobe cycle (depth 16)
+detector    ``strobe_high`` stuck at 1 as the condition that loads
+            ``candidate`` (depth 16)
+==========  ======================================================
+
+Results
+^^^^^^^
+
+``tests/formal/run.sh`` with ``FORMAL_JOBS=4``, as ``make formal`` runs it,
+gave ``FORMAL PASS`` for both sets on commit ``599a651``, in 704 s and 30 s,
+and ``witness.sh`` gave ``WITNESS PASS`` for both of its cases (``tx_out``
+differs in 16 cycles beside the mutant and in none beside the unchanged
+copy):
+
+==================  =======  ========  ==========  ========
+Task                Mutant   Time      Bad input   Time
+==================  =======  ========  ==========  ========
+stream (91)         PASS     4 s       FAIL        7 s
+stage (91)          PASS     3 s       FAIL        18 s
+basis (91)          PASS     704 s     FAIL        11 s
+input (106)         PASS     0 s       FAIL        0 s
+front (106)         PASS     67 s      FAIL        7 s
+loads (106)         PASS     4 s       FAIL        3 s
+hold (109)          PASS     1 s       FAIL        1 s
+products (109)      PASS     295 s     FAIL        2 s
+squares (109)       PASS     19 s      FAIL        31 s
+detector (109)      PASS     1 s       FAIL        1 s
+==================  =======  ========  ==========  ========
+
+The basis task took 1,235 s on its harness as it stood before its bad case
+was added, 516 s on commit ``dd68dbe`` and 593 s in an earlier run of the
+same files as ``599a651``, so its time follows small changes in the netlist
+and the load of the machine.
 
 Weaknesses
 ----------
