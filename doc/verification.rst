@@ -206,9 +206,15 @@ lock,design,bench,coverage,mutants``) gave design 14 of 14, bench 16 of 16,
 coverage 99.8% of lines and 99.7% of branches, and mutants 30 of 30 and 18
 of 20 (91 and 106), as before. lock was not applicable in that copy, which
 has no lock folder beside it.
-=======
+
+On the RTL and testbench of release 1.2 (``0333558``), with the clip count,
+its tests and the windows run's capture at delay 0, the default draw passed
+with design 14 of 14, bench 16 of 16, coverage 99.8% of lines and 99.7% of
+branches, and mutants 30 of 30 and 18 of 20 (91 and 106 left), and the
+seed-7 draw with 30 of 30 and 18 of 20 (104 and 109 left).
+
 Output clip count
-^^^^^^^^^^^^^^^^^
+-----------------
 
 ``registers`` reads CLIP_COUNT at reset and every bit of IRQ_ENABLE[14:8]
 back, ``reset_core`` reads CLIP_COUNT after the core reset, and every case
