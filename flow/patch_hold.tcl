@@ -50,6 +50,33 @@ proc db_term {pin} {
     error "patch_hold: no instance $name in the database"
 }
 
+# slew
+# A scan link of the cone patch that crosses the block can be too long for
+# its BUFx4 (u_dpd.clipped_delay_1 SI, 183.6 um from its chain neighbour,
+# read 362.8 ps at SS in the first patch run against the 320 ps limit). Each
+# input pin over the limit gets a BUFx4 halfway between its driver and it.
+report_check_types -max_slew -violators > $reports/patch_hold_slew.txt
+set file [open $reports/patch_hold_slew.txt]
+set slew_pins {}
+foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+        lappend slew_pins $name
+    }
+}
+close $file
+proc db_term_named {name} {
+    global block
+    set cut [string last / $name]
+    set instance [string range $name 0 [expr {$cut - 1}]]
+    foreach candidate [list $instance [string map {[ \\[ ] \\]} $instance]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        }
+    }
+    error "patch_hold: no instance $instance in the database"
+}
+
 set ends [sta::find_timing_paths -path_delay min -scenes {func_fast shift_fast} -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $hold_target]
 set fixes [dict create]
@@ -70,6 +97,37 @@ remove_fillers
 global_route -start_incremental
 set before [net_pins $block]
 set new_names [dict create]
+set slew_buffers 0
+foreach name [lsort -unique $slew_pins] {
+    set term [db_term_named $name]
+    if {![$term isInputSignal]} {
+        error "patch_hold: slew over the limit at output $name, which this stage does not mend"
+    }
+    set net [$term getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "patch_hold: no driver for the net of $name"
+    }
+    set from [$driver getBBox]
+    set to [[$term getInst] getBBox]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "patch_slew_buffer_$slew_buffers"]
+    set output [odb::dbNet_create $block "patch_slew_net_$slew_buffers"]
+    incr slew_buffers
+    $term disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $term connect $output
+    $buffer setLocation [expr {([$from xMin] + [$to xMin]) / 2}] [expr {([$from yMin] + [$to yMin]) / 2}]
+    $buffer setPlacementStatus PLACED
+    dict set new_names [$buffer getName] 1
+}
+puts "patch_hold: $slew_buffers buffers on pins over the slew limit"
+
 set buffers 0
 set file [open $reports/patch_hold.txt w]
 dict for {name fix} $fixes {
@@ -92,10 +150,12 @@ dict for {name fix} $fixes {
 }
 close $file
 puts "patch_hold: $buffers buffers on [dict size $fixes] endpoints"
+
 legalize_new $block $new_names
 
 patch_route $block $before $reports/patch_hold
 set file [open $reports/patch_hold_summary.txt w]
-puts $file "patch_hold: $buffers buffers on [dict size $fixes] endpoints under $hold_target ps at FF, [patch_route_summary]"
+puts $file "patch_hold: $buffers buffers on [dict size $fixes] endpoints under $hold_target ps at FF,\
+    $slew_buffers on pins over the slew limit, [patch_route_summary]"
 close $file
 write_db $out/6_hold.odb
