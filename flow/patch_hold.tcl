@@ -151,11 +151,67 @@ dict for {name fix} $fixes {
 close $file
 puts "patch_hold: $buffers buffers on [dict size $fixes] endpoints"
 
+# clock pins
+# A new register on a gated leaf of the base's tree can sit far from that
+# leaf's other registers: u_dpd.clipped_high and clipped_low, placed between
+# their cone and u_ctrl, read 90.6 ps of clock slew at TT in sign-off of run
+# 14 against the 60 ps limit. Such a register moves beside the nearest base
+# register of its leaf, and its nets are routed again.
+set clock_reach [expr {12 * [$block getDefUnits]}]
+set clock_joins {}
+set file [open $out/reports/patch_clocks.txt]
+foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {![regexp {^(\S+)/CLK \S+$} $line -> name]} {
+        error "patch_hold: unread line in patch_clocks.txt: $line"
+    }
+    dict set clock_joins $name 1
+}
+close $file
+set moved {}
+dict for {name unused} $clock_joins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "patch_hold: no new register $name"
+    }
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set best ""
+    set best_distance 0
+    foreach term [[[$inst findITerm CLK] getNet] getITerms] {
+        set other [$term getInst]
+        if {![$term isInputSignal] || [dict exists $clock_joins [$other getName]]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best ne "" && $best_distance > $clock_reach} {
+        $inst setLocation {*}[$best getLocation]
+        $inst setPlacementStatus PLACED
+        dict set new_names $name 1
+        lappend moved [format "%s beside %s, %.1f um away" $name [$best getName] [expr {double($best_distance) / [$block getDefUnits]}]]
+    }
+}
+set file [open $reports/patch_hold_moved.txt w]
+puts $file [join $moved \n]
+close $file
+puts "patch_hold: [llength $moved] new registers moved beside their clock leaf"
+
 legalize_new $block $new_names
 
 patch_route $block $before $reports/patch_hold
 set file [open $reports/patch_hold_summary.txt w]
 puts $file "patch_hold: $buffers buffers on [dict size $fixes] endpoints under $hold_target ps at FF,\
-    $slew_buffers on pins over the slew limit, [patch_route_summary]"
+    $slew_buffers on pins over the slew limit, [llength $moved] new registers moved to their clock leaf,\
+    [patch_route_summary]"
 close $file
 write_db $out/6_hold.odb
