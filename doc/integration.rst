@@ -18,6 +18,17 @@ and signed off at ``29f0e2f``. The swap moves no cell and no wire, so the
 outline, pins, power grid and scan chains below are run 12's, and the
 timing figures are named by run.
 
+Release 1.2 (run 14) is release 1.1's layout with the output clip count
+added by a functional ECO on the routed database (Kolwezi-DPD
+specification, Functional ECO on the released layout). No pin, port or
+outline changed and no cell of release 1.1 moved (sign-off's frozen check),
+and the power grid was not edited.
+For the top level three things change: ``irq`` also follows the new sticky
+bit ``STATUS[14]`` when ``IRQ_ENABLE[14]`` is set, the scan chains are one or
+two flops longer (below), and the timing figures are run 14's where a table
+names it. Figures that name runs 12 or 13 are of parts that the ECO did not
+touch.
+
 The figures come from three sources:
 
 * sign-off's reports of runs 12 and 13, which extract each corner on its
@@ -239,6 +250,7 @@ Clock  Corner  Mean   Flip-flops         Spread  Port registers  Port regs  SRAM
                                                                  from mean  (estimate)
 =====  ======  =====  =================  ======  ==============  =========  ===============  ===
 clk    SS      552.4  529.4 to 583.9     54.5    535.9 to 547.7  16.4       586.1 to 605.6   12
+clk    SS      552.7  530.0 to 589.7     59.7    535.7 to 548.3  17.0       586.0 to 605.5   14
 clk    FF      326.3  305.8 to 341.9     36.1    316.6 to 333.5  9.8        334.7 to 352.8   12
 hclk   SS      636.5  630.1 to 643.0     12.8    630.1 to 643.0  6.4                         12
 hclk   FF      364.2  361.8 to 367.9     6.1     361.8 to 367.9  3.8                         12
@@ -248,7 +260,10 @@ clk reaches 13,835 flip-flops and 110 of them are port registers. hclk
 reaches 88 flip-flops, all of them port registers, and the scan lockup
 latch, whose arrival (722.4 ps at SS, 378.0 ps at FF) counts in the hclk
 mean. Sign-off's clock check agrees with these figures and gives a
-clock-pin slew of 49.9 ps at TT (limit 60 ps, run 12).
+clock-pin slew of 49.9 ps at TT (limit 60 ps, run 12). In release 1.2
+(run 14) clk reaches 13,857 flip-flops (13,835 plus the ECO's 22), and
+the spread at SS grew from 54.5 to 59.7 ps. The port registers did not
+move, and sign-off gives a clock-pin slew of 49.9 ps at TT again.
 
 A top that times the block from its Liberty views needs no figure from this
 table, since the views count the block's own tree in their arcs from
@@ -318,16 +333,18 @@ slack of every port group above, at SS and FF in both modes, is the same with
 these files as with the block's constraints to within 0.001 ps, the rounding
 of the written delays.
 
-Hold between the block's own registers is +9.0 ps at SS, +12.7 ps at TT
-and +7.8 ps at FF, in both modes (sign-off, run 13). A top that times the
-block flat, with its own extraction and clock, can see hold inside the
-block 4 to 6 ps worse than the block alone, and +7.8 ps leaves room for
-that. Run 12 had only +3.8 ps at FF, because its ECO repaired hold to
-+12.0 ps on the old wires and then routed the whole block again. In run 13
-the 26 registers that launch the shortest hold paths were given the RVT
-flavour of the same cell after the ECO, with no cell moved and no wire
-changed (the record of run 13). A top that uses the Liberty views sees
-only the port paths.
+Hold between the block's own registers is +9.9 ps at SS, +13.6 ps at TT
+and +6.8 ps at FF, in both modes (sign-off, run 14). A top that times the
+block flat, with its own extraction and clock, can see hold inside it 4 to
+6 ps worse than the block alone, so the block keeps 6 ps or more at FF. The
+worst path at FF is the base's ``u_input.fb_data[17]`` to the scan input of
+``u_cfr0.first_delay[7]``, which release 1.1 had at +7.8 ps; the ECO
+rerouted wires beside it. Release 1.1 had reached +7.8 ps from run 12's
++3.8 ps by giving the 26 registers that launch the shortest hold paths the
+RVT flavour of the same cell after its ECO (the record of run 13). The new
+logic of release 1.2 has BUFx2 cells on its own short paths, chosen on the
+extracted patch (the record of run 14). A top that uses the Liberty views
+sees only the port paths.
 
 Resets
 ------
@@ -371,16 +388,18 @@ through another, so with ``scan_en`` at 0 the scan inputs are ignored and
 =====================  ============================  ==========  ======================================  ===
 Chains                 Ports                         Flip-flops  Clocks, from scan in                    Run
 =====================  ============================  ==========  ======================================  ===
-0 to 8, 10 to 12       ``scan_in[i]``,               870 each    clk                                     12
+0 to 8, 13 to 15       ``scan_in[i]``,               871 each    clk                                     14
                        ``scan_out[i]``
-9                      ``scan_in[9]``,               870         hclk 85, lockup latch, clk 785          12
+9                      ``scan_in[9]``,               871         hclk 85, lockup latch, clk 786          14
                        ``scan_out[9]``
-13 to 15               ``scan_in[i]``,               869 each    clk                                     12
+10 to 12               ``scan_in[i]``,               872 each    clk                                     14
                        ``scan_out[i]``
 =====================  ============================  ==========  ======================================  ===
 
-The chains hold 13,917 flip-flops, and no scan flop lies off them, since
-run 12 copied no register for fanout. The tester shifts at 100 MHz with
+The chains hold 13,939 flip-flops, and no scan flop lies off them. The
+ECO of release 1.2 put each of its 22 new registers into the shortest
+chain, so the chains are 871 and 872 flops long (870 and 869 in release
+1.1). The tester shifts at 100 MHz with
 ``test_mode`` and ``scan_en`` at 1, and drives ``clk`` and ``hclk`` both at
 10 ns and in phase, because chain 9 runs from ``hclk`` flops into ``clk``
 flops. The ``shift`` mode leaves ``scan_en`` free, so capture cycles at
@@ -392,7 +411,7 @@ transparent while ``hclk`` is low, so it passes the last ``hclk`` bit half a
 cycle after the rising edge and holds it through the next one. The ``clk``
 flop after it then has half a shift cycle of hold margin against any skew
 between the two trees (+5,148.5 ps at SS and +5,031.5 ps at FF in sign-off's
-timing of run 12). The latch takes no shift cycle, so chain 9 is 870 shifts
+timing of run 12). The latch takes no shift cycle, so chain 9 is 871 shifts
 long.
 
 Latency, throughput and update time

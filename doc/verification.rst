@@ -91,6 +91,17 @@ gatesim 24 of 24 (latency 181 on both netlists from all four starts),
 equiv 6 of 6, structure 7 of 7, crossings 12 of 12, bench 16 of 16,
 coverage 99.8% and 99.7%, and mutants 30 of 30 and 18 of 20.
 
+Run 14, release 1.2 with the functional ECO, gave rtl 7 of 7 (16 of
+43,121 compare points on 20,000 random cycles), equiv 6 of 6 between the
+patched layout and the new RTL's netlist, frozen 7 of 7 against release
+1.1's final database, gatesim 24 of 24 with the clip-count cases on both
+netlists, structure 7 of 7, crossings 12 of 12, bench 16 of 16, coverage
+99.8% and 99.7%, and mutants 30 of 30 and 18 of 20. The own checks gained
+one: ``scripts/check_base_rtl.sh`` holds the base's RTL (``rtl/`` with
+``base/rtl`` in place) to release 1.1's files, and on a copy with one
+changed line (``make test-check-base``) it failed with ``MISS ... differs
+from rtl/dpd.sv of release 17ebeb3``, as it should.
+
 gatesim first could not run at all: both netlists had one escaped port a
 bit, and the bench connects the RTL's buses. Synthesis now also writes the
 netlist with bus ports (``1_synth_ports.v``), and ``flow/names.tcl`` gives
@@ -143,7 +154,7 @@ the RTL and testbench of release 1.1 (commit ``17ebeb3``). It passed its
 bars with 27 of 30 over all modules and 17 of 20 in control logic, and six
 mutants survived:
 
-======  ================================  =======================================
+======  ================================  ==============================================
 Mutant  Place                             Change
 ======  ================================  ==============================================
 1       ``rtl/cfr_peak_detector.sv`` 52   ``u_cfr1.u_detector.square_i[7]`` stuck at 1

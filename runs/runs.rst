@@ -34,5 +34,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 11   501b930  sign-off   +9.0      0         +4.6 FF    0         0        113,285  58.9%  16,103.1    11_eco_margin
 12   59f0b3f  sign-off   +10.2     0         +3.8 FF    0         0        114,367  58.6%  15,986.2    12_closure
 13   29f0e2f  sign-off   +10.2     0         +7.8 FF    0         0        114,367  58.6%  15,986.2    13_hold_flavours
-14   e20bcaf  sign-off   +9.5     0         +6.8 FF    0         0        114,702  58.7%  16,019.9    14_clip_count_eco
+14   e20bcaf  sign-off   +9.5      0         +6.8 FF    0         0        114,702  58.7%  16,019.9    14_clip_count_eco
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
