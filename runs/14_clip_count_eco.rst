@@ -175,3 +175,17 @@ exceptions. equiv proved the patched layout against the new RTL's netlist,
 and rtl against the new RTL. Power 45.7 mW, IR drop 0.65% (4.55 mV),
 clock-pin slew 49.9 ps at TT, 114,702 placed cells.
 
+
+Release
+-------
+
+``runs/signoff.csv`` from that run was committed as ``de82804``, release
+1.2. ``signoff run signoff/kolwezi_dpd.toml --release`` on the same build
+in the clone at that commit, with the lock beside it, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS kolwezi_dpd: 31 passed; not applicable: antenna, levels, faults
+
+It took 1,601 s, and lock, frozen, rebuilt and record (20 of 20 figures
+within 2% of the committed ones) passed.
