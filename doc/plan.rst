@@ -441,6 +441,12 @@ The ECO is one stage after the hold stage by flavour (``make patch``,
 #. The touched nets are routed incrementally, fill is placed again, and the
    final stage writes the database, GDS, netlist and parasitics as for the
    base.
+#. A second stage (``flow/patch_hold.tcl``) reads that extracted layout and,
+   in one more incremental route, puts BUFx2 cells in front of every
+   endpoint under 10 ps of hold at FF, a BUFx4 halfway along every input
+   over the slew limit, and moves a new register that sits more than 12 um
+   from the nearest base register of its clock net beside it. The rerouted
+   clock leaves and long scan links made all three necessary in run 14.
 
 Sign-off compares the result with the base's final database (``[frozen]``:
 ports, pins, pin order, outline, placement and clock tree kept), and its
