@@ -234,39 +234,43 @@ module adapt #(
     assign fft_read_b = fft_valid && fft_from_b;
 
     sram_256x64 u_ram_fft_a (
-        .clk        (gated_clk),
-        .enable     (fft_read_a || fft_write_a),
-        .write      (fft_write_a),
-        .address    (fft_write_a ? fft_write_address : fft_address),
-        .write_data (fft_write_data),
-        .read_data  (fft_a_read_data)
+        .clk         (gated_clk),
+        .test_enable (scan_en),
+        .enable      (fft_read_a || fft_write_a),
+        .write       (fft_write_a),
+        .address     (fft_write_a ? fft_write_address : fft_address),
+        .write_data  (fft_write_data),
+        .read_data   (fft_a_read_data)
     );
 
     sram_256x64 u_ram_fft_b (
-        .clk        (gated_clk),
-        .enable     (fft_read_b || fft_write_b),
-        .write      (fft_write_b),
-        .address    (fft_write_b ? fft_write_address : fft_address),
-        .write_data (fft_write_data),
-        .read_data  (fft_b_read_data)
+        .clk         (gated_clk),
+        .test_enable (scan_en),
+        .enable      (fft_read_b || fft_write_b),
+        .write       (fft_write_b),
+        .address     (fft_write_b ? fft_write_address : fft_address),
+        .write_data  (fft_write_data),
+        .read_data   (fft_b_read_data)
     );
 
     sram_256x64 u_ram_err (
-        .clk        (gated_clk),
-        .enable     (error_read || error_write),
-        .write      (error_write),
-        .address    (error_write ? error_write_address : error_read_address),
-        .write_data (error_write_data),
-        .read_data  (error_read_data)
+        .clk         (gated_clk),
+        .test_enable (scan_en),
+        .enable      (error_read || error_write),
+        .write       (error_write),
+        .address     (error_write ? error_write_address : error_read_address),
+        .write_data  (error_write_data),
+        .read_data   (error_read_data)
     );
 
     sram_256x32 u_ram_wgt (
-        .clk        (gated_clk),
-        .enable     (weight_read || window_access),
-        .write      (window_access && window_write),
-        .address    (weight_read ? weight_read_address : window_address),
-        .write_data (window_write_data),
-        .read_data  (weight_read_data)
+        .clk         (gated_clk),
+        .test_enable (scan_en),
+        .enable      (weight_read || window_access),
+        .write       (window_access && window_write),
+        .address     (weight_read ? weight_read_address : window_address),
+        .write_data  (window_write_data),
+        .read_data   (weight_read_data)
     );
 
 endmodule

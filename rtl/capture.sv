@@ -198,21 +198,23 @@ module capture (
 
     // Capture writes win over the engine's reads; the control unit keeps the two apart.
     sram_256x32 u_ram_x (
-        .clk        (gated_clk),
-        .enable     (x_write || read_enable || window_x),
-        .write      (x_write || (window_x && window_write)),
-        .address    (x_write ? x_write_address : read_enable ? read_address : window_address),
-        .write_data (x_write ? x_write_data : window_write_data),
-        .read_data  (read_x)
+        .clk         (gated_clk),
+        .test_enable (scan_en),
+        .enable      (x_write || read_enable || window_x),
+        .write       (x_write || (window_x && window_write)),
+        .address     (x_write ? x_write_address : read_enable ? read_address : window_address),
+        .write_data  (x_write ? x_write_data : window_write_data),
+        .read_data   (read_x)
     );
 
     sram_256x32 u_ram_fb (
-        .clk        (gated_clk),
-        .enable     (fb_write || read_enable || window_fb),
-        .write      (fb_write || (window_fb && window_write)),
-        .address    (fb_write ? fb_write_address : read_enable ? read_address : window_address),
-        .write_data (fb_write ? fb_write_data : window_write_data),
-        .read_data  (read_fb)
+        .clk         (gated_clk),
+        .test_enable (scan_en),
+        .enable      (fb_write || read_enable || window_fb),
+        .write       (fb_write || (window_fb && window_write)),
+        .address     (fb_write ? fb_write_address : read_enable ? read_address : window_address),
+        .write_data  (fb_write ? fb_write_data : window_write_data),
+        .read_data   (read_fb)
     );
 
 endmodule

@@ -3,6 +3,7 @@
 // and 12 bits, in the next cycle together with its own operands.
 module cfr_multiplier (
     input  logic               clk,
+    input  logic               enable,
     input  logic signed [16:0] a,
     input  logic signed [16:0] b,
     output logic [3:0][21:0]   partials
@@ -13,10 +14,12 @@ module cfr_multiplier (
     assign wide_a = 22'(a);
 
     always_ff @(posedge clk) begin
-        partials[0] <= wide_a * 22'($signed({1'b0, b[3:0]}));
-        partials[1] <= wide_a * 22'($signed({1'b0, b[7:4]}));
-        partials[2] <= wide_a * 22'($signed({1'b0, b[11:8]}));
-        partials[3] <= wide_a * 22'($signed(b[16:12]));
+        if (enable) begin
+            partials[0] <= wide_a * 22'($signed({1'b0, b[3:0]}));
+            partials[1] <= wide_a * 22'($signed({1'b0, b[7:4]}));
+            partials[2] <= wide_a * 22'($signed({1'b0, b[11:8]}));
+            partials[3] <= wide_a * 22'($signed(b[16:12]));
+        end
     end
 
 endmodule

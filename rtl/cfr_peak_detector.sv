@@ -21,6 +21,7 @@ module cfr_peak_detector (
 
     cfr_multiplier u_square_i (
         .clk      (clk),
+        .enable   (1'b1),
         .a        (17'($signed(square_data[15:0]))),
         .b        (17'($signed(split_data[15:0]))),
         .partials (partials_i)
@@ -28,6 +29,7 @@ module cfr_peak_detector (
 
     cfr_multiplier u_square_q (
         .clk      (clk),
+        .enable   (1'b1),
         .a        (17'($signed(square_data[31:16]))),
         .b        (17'($signed(split_data[31:16]))),
         .partials (partials_q)

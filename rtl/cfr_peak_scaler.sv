@@ -95,6 +95,7 @@ module cfr_peak_scaler (
 
     cfr_multiplier u_ratio (
         .clk      (clk),
+        .enable   (1'b1),
         .a        ({1'b0, threshold_shifted}),
         .b        ({1'b0, rsqrt}),
         .partials (partials_ratio)
@@ -150,6 +151,7 @@ module cfr_peak_scaler (
 
     cfr_multiplier u_scale_i (
         .clk      (clk),
+        .enable   (1'b1),
         .a        (17'($signed(held_i))),
         .b        ({1'b0, gain_i}),
         .partials (partials_i)
@@ -157,6 +159,7 @@ module cfr_peak_scaler (
 
     cfr_multiplier u_scale_q (
         .clk      (clk),
+        .enable   (1'b1),
         .a        (17'($signed(held_q))),
         .b        ({1'b0, gain_q}),
         .partials (partials_q)

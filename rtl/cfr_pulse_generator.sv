@@ -174,23 +174,44 @@ module cfr_pulse_generator (
     logic signed [15:0] operand_a;
     logic signed [15:0] operand_b;
 
+    // Pipeline clock. An idle generator multiplies zero, so its operand,
+    // product and part registers would load zeros on every edge. They are
+    // loaded only while it is active and for 15 cycles after, which drains
+    // the last pulse and the correction term to zero, and for 15 cycles
+    // after reset, which clears the registers without a reset.
+    logic [3:0] drain;
+    logic       pipe_enable;
+
     always_ff @(posedge clk) begin
-        if (start_operand) begin
-            operand_a <= error_i;
-        end else if (!active) begin
-            operand_a <= '0;
-        end else if (use_error_q) begin
-            operand_a <= invert_error_q ? ~held_q : held_q;
-        end else begin
-            operand_a <= held_i;
+        if (rst || active || start_operand) begin
+            drain <= 4'd15;
+        end else if (drain != 4'd0) begin
+            drain <= drain - 4'd1;
         end
-        operand_b <= use_tap_q ? tap[31:16] : tap[15:0];
+    end
+
+    assign pipe_enable = active || start_operand || drain != 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (pipe_enable) begin
+            if (start_operand) begin
+                operand_a <= error_i;
+            end else if (!active) begin
+                operand_a <= '0;
+            end else if (use_error_q) begin
+                operand_a <= invert_error_q ? ~held_q : held_q;
+            end else begin
+                operand_a <= held_i;
+            end
+            operand_b <= use_tap_q ? tap[31:16] : tap[15:0];
+        end
     end
 
     logic [3:0][21:0] partials;
 
     cfr_multiplier u_multiplier (
         .clk      (clk),
+        .enable   (pipe_enable),
         .a        (17'(operand_a)),
         .b        (17'(operand_b)),
         .partials (partials)
@@ -203,7 +224,9 @@ module cfr_pulse_generator (
     assign product_sum = 33'($signed(partials[0])) + (33'($signed(partials[1])) <<< 4) + (33'($signed(partials[2])) <<< 8) + (33'($signed(partials[3])) <<< 12);
 
     always_ff @(posedge clk) begin
-        product <= product_sum[31:0];
+        if (pipe_enable) begin
+            product <= product_sum[31:0];
+        end
     end
 
     // Pair sums: the first product of a pair (plus hQ for the real part) is
@@ -215,7 +238,9 @@ module cfr_pulse_generator (
     assign pending = {accumulate_high ? part[32:16] : 17'd0, accumulate_low ? part[15:0] : 16'd0};
 
     always_ff @(posedge clk) begin
-        part <= 33'(product) + pending + 33'(correction);
+        if (pipe_enable) begin
+            part <= 33'(product) + pending + 33'(correction);
+        end
     end
 
 endmodule
