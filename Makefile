@@ -13,7 +13,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # copy of each file that has changed since, and the functional ECO (flow/patch.mk)
 # brings the layout to the RTL in rtl/. The order of the files is kept, so the
 # base netlist is the release's to the byte.
-BASE_RTL := $(foreach file,$(RTL),$(if $(wildcard base/$(file)),base/$(file),$(file)))
+BASE_RTL := $(RTL)
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
