@@ -14,7 +14,7 @@ power-table:
 	DATABASE=$(SIGNOFF_DIR)/layout/final.odb MACRO_LIBERTY="$(wildcard $(SIGNOFF_DIR)/power/macro*.lib)" SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef \
 		ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl PORTS_SDC=$(SIGNOFF_DIR)/power/ports.sdc \
 		OUTPUT=$(POWER_TABLE) $(TIME) -o $(POWER_TABLE)/power_table.time \
-		nice -n 19 choom -n 800 -- $(OPENROAD) -no_splash -exit scripts/power_table.tcl \
+		$(OPENROAD) -no_splash -exit scripts/power_table.tcl \
 		> $(POWER_TABLE)/power_table.log 2>&1 || { tail -20 $(POWER_TABLE)/power_table.log; exit 1; }
 	@cat $(POWER_TABLE)/power_table.time
 	python3 scripts/power_table.py $(POWER_TABLE) $(SIGNOFF_DIR) signoff/$(DESIGN).limits.toml \
