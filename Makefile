@@ -106,12 +106,12 @@ test-check-floorplan: $(BUILD)/3_place.odb
 	tests/cases/check_floorplan_moved_pin.sh $(BUILD)/3_place.odb
 
 # the routed-wire reading of the same check, on the final database
-test-check-floorplan-routed: $(PATCH)/views.done
-	tests/cases/check_floorplan_raised_wire.sh $(PATCH)/6_final.odb
+test-check-floorplan-routed: $(BUILD)/views.done
+	tests/cases/check_floorplan_raised_wire.sh $(BUILD)/6_final.odb
 
 # cells of the final layout by unit, for the floorplan chapter and the README
-picture: $(PATCH)/patch_hold.done
-	$(OPENROAD) -python -exit scripts/unit_picture.py $(PATCH)/6_final.odb doc/images/units.png
+picture: $(BUILD)/eco_vt.done
+	$(OPENROAD) -python -exit scripts/unit_picture.py $(BUILD)/6_final.odb doc/images/units.png
 
 clean:
 	rm -rf $(BUILD)
@@ -179,7 +179,7 @@ ci:
 	@! grep -q ^failed $(CI)/summary
 
 # the whole sign-off on the final layout, then the targets it does not measure
-own-checks: $(PATCH)/views.done $(HANDOFF)/manifest.txt
+own-checks: $(BUILD)/views.done $(HANDOFF)/manifest.txt
 	scripts/own_checks.sh
 
 # Equivalence proofs of the mutants that no test can catch, then the same
@@ -197,6 +197,6 @@ formal:
 # Both run even when the first fails, so every miss of a run is listed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(PATCH)/views.done $(PATCH)/1_synth_ports.v $(HANDOFF)/manifest.txt
+signoff: $(BUILD)/views.done $(BUILD)/1_synth_ports.v $(HANDOFF)/manifest.txt
 	status=0; signoff run signoff/$(DESIGN).toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	scripts/own_checks.sh || status=1; exit $$status

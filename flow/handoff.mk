@@ -1,7 +1,7 @@
 # Hand-off of the hard macro to the chip's top level, in build/handoff
 #
-# Included by the Makefile after flow/patch.mk, whose final database and views
-# it collects. The LEF and the SS and FF Liberty are also
+# Included by the Makefile after flow/backend.mk and flow/eco_vt.mk, whose
+# final database and views it collects. The LEF and the SS and FF Liberty are also
 # committed under handoff/, where sign-off compares them with the build.
 
 HANDOFF := build/handoff
@@ -14,13 +14,13 @@ handoff: $(HANDOFF)/manifest.txt
 
 # built file and its name in the hand-off
 HANDOFF_COPIES := \
-	$(PATCH)/6_final.gds=$(DESIGN).gds \
-	$(PATCH)/$(DESIGN).lef=$(DESIGN).lef \
-	$(PATCH)/$(DESIGN)_slow.lib=$(DESIGN)_ss.lib \
-	$(PATCH)/$(DESIGN)_typical.lib=$(DESIGN)_tt.lib \
-	$(PATCH)/$(DESIGN)_fast.lib=$(DESIGN)_ff.lib \
-	$(PATCH)/6_final.v=$(DESIGN).v \
-	$(PATCH)/6_final.spef=$(DESIGN).spef
+	$(BUILD)/6_final.gds=$(DESIGN).gds \
+	$(BUILD)/$(DESIGN).lef=$(DESIGN).lef \
+	$(BUILD)/$(DESIGN)_slow.lib=$(DESIGN)_ss.lib \
+	$(BUILD)/$(DESIGN)_typical.lib=$(DESIGN)_tt.lib \
+	$(BUILD)/$(DESIGN)_fast.lib=$(DESIGN)_ff.lib \
+	$(BUILD)/6_final.v=$(DESIGN).v \
+	$(BUILD)/6_final.spef=$(DESIGN).spef
 
 # One SDC for each mode and corner. Their port delays carry the clock arrival
 # at a register of the block, which is 200 to 250 ps later at SS than at FF,
@@ -33,10 +33,10 @@ HANDOFF_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
 RUN_NAME ?=
 
 # stage inputs
-PIN_TABLE_INPUTS := $(PATCH)/patch_hold.stamp scripts/pin_table.tcl flow/settings.tcl
-HANDOFF_SDC_INPUTS := $(PATCH)/patch_hold.stamp scripts/write_handoff_sdc.tcl flow/platform.tcl flow/settings.tcl \
+PIN_TABLE_INPUTS := $(BUILD)/eco_vt.stamp scripts/pin_table.tcl flow/settings.tcl
+HANDOFF_SDC_INPUTS := $(BUILD)/eco_vt.stamp scripts/write_handoff_sdc.tcl flow/platform.tcl flow/settings.tcl \
 	constraints/func.sdc constraints/shift.sdc
-HANDOFF_INPUTS := $(PATCH)/views.stamp $(BUILD)/handoff_sdc.stamp flow/handoff.mk
+HANDOFF_INPUTS := $(BUILD)/views.stamp $(BUILD)/handoff_sdc.stamp flow/handoff.mk
 
 $(BUILD)/pin_table.stamp: $(PIN_TABLE_INPUTS) FORCE
 	$(call stamp,$(PIN_TABLE_INPUTS),$(OPENROAD) -version; echo "RUN_NAME $(RUN_NAME)")
@@ -50,22 +50,22 @@ $(BUILD)/handoff.stamp: $(HANDOFF_INPUTS) FORCE
 	$(call stamp,$(HANDOFF_INPUTS),git rev-parse HEAD; git status --porcelain)
 
 # stages
-$(HANDOFF)/$(DESIGN)_pins.rst: $(BUILD)/pin_table.stamp $(PATCH)/patch_hold.done
+$(HANDOFF)/$(DESIGN)_pins.rst: $(BUILD)/pin_table.stamp $(BUILD)/eco_vt.done
 	@mkdir -p $(LOGS) $(HANDOFF)
-	DATABASE=$(PATCH)/6_final.odb OUTPUT=$@ RUN_NAME="$(RUN_NAME)" \
+	DATABASE=$(BUILD)/6_final.odb OUTPUT=$@ RUN_NAME="$(RUN_NAME)" \
 		$(OPENROAD) -no_init -exit scripts/pin_table.tcl > $(LOGS)/handoff_pins.log 2>&1 || { tail -20 $(LOGS)/handoff_pins.log; exit 1; }
 
 # a session for each mode and corner, on the final database and its parasitics
-$(addprefix $(HANDOFF)/,$(HANDOFF_SDCS)): $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/handoff_sdc.stamp $(PATCH)/patch_hold.done
+$(addprefix $(HANDOFF)/,$(HANDOFF_SDCS)): $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/handoff_sdc.stamp $(BUILD)/eco_vt.done
 	@mkdir -p $(LOGS) $(HANDOFF)
 	stem=$*; MODE=$${stem%_*} CORNER=$$(echo $${stem#*_} | tr a-z A-Z) OUTPUT=$@ \
-		DATABASE=$(PATCH)/6_final.odb SPEF=$(PATCH)/6_final.spef \
+		DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef \
 		$(OPENROAD) -no_init -exit scripts/write_handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1 \
 		|| { tail -20 $(LOGS)/handoff_sdc_$*.log; exit 1; }
 
 # Earlier hand-offs held copies of constraints/func.sdc and shift.sdc, which
 # source sign-off's sdc.tcl. They are removed, so that no top takes them.
-$(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp $(PATCH)/views.done $(HANDOFF)/$(DESIGN)_pins.rst \
+$(HANDOFF)/manifest.txt: $(BUILD)/handoff.stamp $(BUILD)/views.done $(HANDOFF)/$(DESIGN)_pins.rst \
 		$(addprefix $(HANDOFF)/,$(HANDOFF_SDCS))
 	@mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc

@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
 # The project's own sign-off checks, for the targets that signoff does not measure, on the final database.
 # Usage, from the project's root: scripts/own_checks.sh
-#   DATABASE (build/kolwezi_dpd/patch/6_final.odb), START (build/kolwezi_dpd/2_floorplan.odb),
-#   SPEF (build/kolwezi_dpd/patch/6_final.spef, if it exists), CHAINS (build/kolwezi_dpd/patch/scan_chains.txt) and LOGS
+#   DATABASE (build/kolwezi_dpd/6_final.odb), START (build/kolwezi_dpd/2_floorplan.odb),
+#   SPEF (build/kolwezi_dpd/6_final.spef, if it exists), CHAINS (build/kolwezi_dpd/scan_chains.txt) and LOGS
 #   (build/kolwezi_dpd/own_checks) override the inputs and the log folder.
 set -uo pipefail
 
 build=build/kolwezi_dpd
-database=${DATABASE:-$build/patch/6_final.odb}
+database=${DATABASE:-$build/6_final.odb}
 start=${START:-$build/2_floorplan.odb}
-spef=${SPEF:-$build/patch/6_final.spef}
-chains=${CHAINS:-$build/patch/scan_chains.txt}
+spef=${SPEF:-$build/6_final.spef}
+chains=${CHAINS:-$build/scan_chains.txt}
 logs=${LOGS:-$build/own_checks}
 mkdir -p "$logs"
 

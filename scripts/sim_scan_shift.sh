@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Scan shift simulation through every chain of the stitched netlist, in Icarus with the ASAP7 cell models.
 # Usage, from the project's root: scripts/sim_scan_shift.sh [DATABASE_OR_NETLIST] [CHAINS]
-#   defaults: build/kolwezi_dpd/patch/6_final.odb and build/kolwezi_dpd/patch/scan_chains.txt
+#   defaults: build/kolwezi_dpd/6_final.odb and build/kolwezi_dpd/scan_chains.txt
 set -uo pipefail
 
-design=${1:-build/kolwezi_dpd/patch/6_final.odb}
-chains=${2:-build/kolwezi_dpd/patch/scan_chains.txt}
+design=${1:-build/kolwezi_dpd/6_final.odb}
+chains=${2:-build/kolwezi_dpd/scan_chains.txt}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT

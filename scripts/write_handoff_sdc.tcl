@@ -1,17 +1,17 @@
 # Hand-off SDC of one mode at one corner, for a top that times the block from its netlist and parasitics
 # Run from the project's root: MODE=func CORNER=SS OUTPUT=... openroad -no_init -exit scripts/write_handoff_sdc.tcl
-#   DATABASE (build/kolwezi_dpd/patch/6_final.odb) and SPEF (build/kolwezi_dpd/patch/6_final.spef) override the layout.
+#   DATABASE (build/kolwezi_dpd/6_final.odb) and SPEF (build/kolwezi_dpd/6_final.spef) override the layout.
 source flow/platform.tcl
 source flow/settings.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set output $::env(OUTPUT)
-set database build/kolwezi_dpd/patch/6_final.odb
+set database build/kolwezi_dpd/6_final.odb
 if {[info exists ::env(DATABASE)]} {
     set database $::env(DATABASE)
 }
-set spef build/kolwezi_dpd/patch/6_final.spef
+set spef build/kolwezi_dpd/6_final.spef
 if {[info exists ::env(SPEF)]} {
     set spef $::env(SPEF)
 }

@@ -1,7 +1,7 @@
 #!/bin/sh
 # The floorplan check must fail, and say why, on a routed database with one signal wire on M8.
 set -eu
-database=${1:-build/kolwezi_dpd/patch/6_final.odb}
+database=${1:-build/kolwezi_dpd/6_final.odb}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 

@@ -2,8 +2,8 @@
 # The scan shift simulation must fail on a missing netlist, and on chain 2 when one of its flops is left out.
 # Usage: tests/cases/check_scan_shift_bad.sh [STITCHED_DATABASE] [CHAINS]
 set -eu
-database=${1:-build/kolwezi_dpd/patch/6_final.odb}
-chains=${2:-build/kolwezi_dpd/patch/scan_chains.txt}
+database=${1:-build/kolwezi_dpd/6_final.odb}
+chains=${2:-build/kolwezi_dpd/scan_chains.txt}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
