@@ -9,11 +9,6 @@ DESIGN := kolwezi_dpd
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))
-# The layout is release 1.1's, built from its RTL: base/rtl holds the release's
-# copy of each file that has changed since, and the functional ECO (flow/patch.mk)
-# brings the layout to the RTL in rtl/. The order of the files is kept, so the
-# base netlist is the release's to the byte.
-BASE_RTL := $(RTL)
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -24,7 +19,7 @@ YOSYS_THREADS := 1
 OPENROAD ?= openroad
 TIME := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
-.PHONY: all synth floorplan global-place place check-base test-check-base check-floorplan test-check-floorplan test-check-floorplan-routed clean FORCE \
+.PHONY: all synth floorplan global-place place check-floorplan test-check-floorplan test-check-floorplan-routed clean FORCE \
 	model-test bench early ci signoff own-checks picture formal
 .DELETE_ON_ERROR:
 
@@ -36,7 +31,7 @@ global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
 
 # stage inputs
-SYNTH_INPUTS := $(BASE_RTL) flow/synth.tcl flow/platform.tcl flow/reset_enable_map.v
+SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/platform.tcl flow/reset_enable_map.v
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl flow/platform.tcl flow/settings.tcl
 GLOBAL_PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/platform.tcl \
 	flow/settings.tcl constraints/func.sdc constraints/shift.sdc
@@ -64,7 +59,7 @@ $(BUILD)/place.stamp: $(PLACE_INPUTS) FORCE
 # stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(LOGS)
-	BUILD_DIR=$(BUILD) RTL_FILES="$(BASE_RTL)" YOSYS_MAX_THREADS=$(YOSYS_THREADS) $(TIME) -o $(LOGS)/1_synth.time \
+	BUILD_DIR=$(BUILD) RTL_FILES="$(RTL)" YOSYS_MAX_THREADS=$(YOSYS_THREADS) $(TIME) -o $(LOGS)/1_synth.time \
 		$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@cat $(BUILD)/reports/synth_units.txt $(BUILD)/reports/synth_vt.txt
 
@@ -91,13 +86,6 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 		$(OPENROAD) -no_init -exit flow/report.tcl > $(LOGS)/3_place_report.log 2>&1 || { tail -20 $(LOGS)/3_place_report.log; exit 1; }
 	@cat $(BUILD)/reports/3_place.txt
 
-# the base's RTL against release 1.1, and the same check on a changed copy
-check-base:
-	scripts/check_base_rtl.sh
-
-test-check-base:
-	tests/cases/check_base_rtl_changed.sh
-
 # floorplan and scan targets on the placed database
 check-floorplan: $(BUILD)/3_place.odb
 	DATABASE=$(BUILD)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -118,7 +106,6 @@ clean:
 
 include flow/backend.mk
 include flow/eco_vt.mk
-include flow/patch.mk
 include flow/handoff.mk
 
 # model, sign-off of the sources and bench, and the flow through global placement

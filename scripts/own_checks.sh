@@ -39,7 +39,6 @@ run floorplan env DATABASE="$database" openroad -no_init -exit scripts/check_flo
 run fanout env DATABASE="$database" openroad -no_init -exit scripts/check_fanout.tcl
 run vt env DATABASE="$database" openroad -no_init -exit scripts/check_vt.tcl
 run clock_tree env START="$start" DATABASE="$database" SPEF="$spef" openroad -no_init -exit scripts/check_clock_tree.tcl
-run base_rtl scripts/check_base_rtl.sh
 run reset_x scripts/sim_reset_x.sh
 run scan_shift scripts/sim_scan_shift.sh "$database" "$chains"
 run views openroad -no_init -exit scripts/check_views.tcl
