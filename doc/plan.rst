@@ -395,6 +395,9 @@ u_output), so only a pin-to-register wire and one buffer use that time. The
 Functional ECO on the released layout
 -------------------------------------
 
+Release 2.0 is a full build of ``rtl/`` again, and this section describes
+release 1.2, which commit ``de82804`` rebuilds with ``make signoff``.
+
 Release 1.2 adds the output clip count (``CLIP_COUNT``, ``STATUS[14]`` and
 ``IRQ_ENABLE[14]``, see the interface chapter) to the layout of release 1.1
 as a functional ECO. The layout of release 1.1 stays the base and is built
