@@ -978,7 +978,7 @@ module ahb_tb;
         read_word(12'h00C, 32'd0);
         read_word(12'h010, 32'd0);
         read_word(12'h01C, 32'h0000_4000);
-        read_word(12'h020, 32'd0);
+        read_word(12'h020, 32'd26);
         read_word(12'h02C, 32'd0);
         read_word(12'h0F0, 32'd0);
         write_word(12'h008, 32'hFFFF_FFF5);
