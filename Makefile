@@ -120,6 +120,7 @@ include flow/backend.mk
 include flow/eco_vt.mk
 include flow/patch.mk
 include flow/handoff.mk
+include tests/units.mk
 
 # model, sign-off of the sources and bench, and the flow through global placement
 #

@@ -24,14 +24,14 @@ if [ "$1" = icarus ]; then
     exit 0
 fi
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${UNIT_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
     --top-module butterfly_tb -Mdir "$out/butterfly" $butterfly \
     > "$out/butterfly.build.log" 2>&1 || { cat "$out/butterfly.build.log"; exit 1; }
 "$out/butterfly/Vbutterfly_tb" | tee "$out/butterfly.log"
 grep -q "^BUTTERFLY PASS" "$out/butterfly.log"
 
 for taps in ${*:-2}; do
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing -j "${UNIT_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
         -GTAPS="$taps" --top-module adapt_tb -Mdir "$out/taps$taps" $sources \
         > "$out/taps$taps.build.log" 2>&1 || { cat "$out/taps$taps.build.log"; exit 1; }
     "$out/taps$taps/Vadapt_tb" | tee "$out/taps$taps.log"

@@ -2,6 +2,7 @@
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/unit/ahb
 SEEDS   ?= 1 2 3 4
+UNIT_JOBS ?= 4
 
 RTL     := $(addprefix $(ROOT)/rtl/,sync_bit.sv reset_sync.sv ahb_slave.sv ahb_bridge_core.sv register_bus.sv control_regs.sv)
 BENCH   := unit_stub.sv ahb_tb.sv
@@ -17,7 +18,7 @@ run: $(BUILD)/Vahb_tb
 
 $(BUILD)/Vahb_tb: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal --x-assign unique --x-initial unique \
+	verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal --x-assign unique --x-initial unique \
 	    --top-module ahb_tb --Mdir $(BUILD) -o Vahb_tb $(RTL) $(BENCH)
 
 lint:

@@ -2,6 +2,7 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 SIM ?= verilator
+UNIT_JOBS ?= 4
 BUILD := $(ROOT)/build/cfr/unit/$(SIM)
 CASES := flat_top close_peaks lone_peak bypass traffic relock extremes
 RTL := $(addprefix $(ROOT)/rtl/,cfr_stage.sv cfr_registers.sv cfr_peak_detector.sv cfr_peak_scaler.sv \
@@ -35,7 +36,7 @@ test: $(SIMULATOR)
 
 $(BUILD)/obj/Vcfr_stage_tb: $(TB) $(RTL)
 	@mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL \
+	verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL \
 		--top-module cfr_stage_tb -Mdir $(BUILD)/obj $(TB) $(RTL) > $(BUILD)/build.log 2>&1 \
 		|| { tail -30 $(BUILD)/build.log; exit 1; }
 
