@@ -107,6 +107,7 @@ clean:
 include flow/backend.mk
 include flow/eco_vt.mk
 include flow/handoff.mk
+include flow/power.mk
 include tests/units.mk
 
 # model, sign-off of the sources and bench, and the flow through global placement
