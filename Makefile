@@ -120,13 +120,17 @@ include tests/units.mk
 # flow/settings.tcl and after it the early run on 5 beside three floorplan
 # sessions of one thread each.
 CI := build/ci
-CI_SOURCE_STEPS := model-test bench
+CI_SOURCE_STEPS := model-test units bench
 CI_FLOW_STEPS := early ci-floorplan ci-moved-pin ci-start-utilization
 CI_PASSED = @mkdir -p $(CI) && echo $@ >> $(CI)/passed
-.PHONY: ci-sources ci-flow ci-floorplan ci-moved-pin ci-start-utilization
+.PHONY: ci-sources ci-flow ci-floorplan ci-moved-pin ci-start-utilization units
 
 model-test:
 	python3 -m pytest -q model/tests
+	$(CI_PASSED)
+
+units:
+	$(MAKE) --no-print-directory test-units
 	$(CI_PASSED)
 
 bench:
