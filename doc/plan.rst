@@ -18,6 +18,7 @@ SRAM macros. The unit chapters give the arithmetic and the cycle schedules:
    dpd
    adapt
    interface
+   power
    integration
    design_review
    verification

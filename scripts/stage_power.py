@@ -35,8 +35,9 @@ def main():
                 sys.exit(f"{path}: unreadable line {line!r}")
             name, cell = fields[:2]
             total = float(fields[5])
-            unit = name.split(".")[0] if "." in name else "top"
-            table[unit][kind(name, cell)] += total * 1e3
+            category = kind(name, cell)
+            unit = name.split(".")[0] if "." in name and category != "clock tree" else "top"
+            table[unit][category] += total * 1e3
             table[unit]["leakage"] += float(fields[4]) * 1e3
             rows += 1
     if rows == 0:

@@ -1,0 +1,74 @@
+Power
+=====
+
+The block's power is judged on the bench's workload run at TT: the final
+netlist is simulated on the sustained stream with a capture and an
+adaptation update, every pin's toggle rate and duty are taken from that
+simulation, and OpenSTA adds up internal, switching and leakage power on
+the extracted parasitics. The six SRAMs add the specification's fixed
+allowance of 12.0 mW (2.5 mW for each fakeram_256x64 and 1.5 mW for each
+fakeram7_256x32) on top of their models' own power. Release 1.2 drew
+45.7 mW this way (run 14), and release 2.0 must draw at most 41.1 mW, 10%
+less, with the same function, ports, pins and outline.
+
+Where release 1.2's power goes
+------------------------------
+
+The record of run 15 splits release 1.2's 33.7 mW of cell power by unit
+and by kind. In short:
+
+==========================  =======  ================================================
+Part                        mW       Notes
+==========================  =======  ================================================
+register clock pins         7.8      6.5 of it on edges that load no new value
+register data               2.8
+combinational logic         9.5      1.5 of it in placement repair buffers
+clock tree                  7.6      1.4 of it in 215 delay buffers (BUFx12f)
+SRAM models                 5.2      every clock edge costs energy, with or without
+                                     a chip enable
+leakage                     0.9
+SRAM allowance              12.0     fixed
+total                       45.7
+==========================  =======  ================================================
+
+Of the 13,944 registers, 5,188 sit behind no clock gate, and they spend
+5.3 mW on edges that load nothing: u_cfr0 and u_cfr1 1.8 mW each, u_dpd
+1.3 mW. The adaptation SRAMs are clocked whenever the adaptation unit is,
+43.6% of the workload's cycles, while their chip enables are high 1.3 to
+36% of the time.
+
+Plan
+----
+
+The changes are taken largest avoidable part first. Each names the part of
+the table above that it lowers.
+
+SRAM clocks (SRAM models, 5.2 mW)
+   Each SRAM wrapper puts a clock gate in front of its macro, enabled by
+   the macro's chip enable. The macro ignores an edge without a chip
+   enable, so nothing else changes. From the duties of run 15 the four
+   adaptation SRAMs drop from 43.6% clock duty to 1.3, 4.5, 36.3 and 36.3%,
+   and the capture SRAMs from 8.7 to 6.5%: about 2.9 mW less.
+
+Idle pulse generators (register clock pins, 1.9 mW in the ten largest groups)
+   The operand, partial-product, product and part registers of the eight
+   CFR pulse generators (1,440 flops, 2.0 mW in run 14) load zeros on every
+   edge while their generator is idle. They are loaded only while it is
+   active and for 15 cycles after, which drains the last pulse to zero, and
+   for 15 cycles after reset, which clears them. The generators were active
+   36, 16, 3 and 0.6% of the workload, so their clock duty falls from 100%
+   to about 20%, which saves about 1.3 mW in the registers and about 0.6 mW
+   in the clock tree below their gates. The enable is an OR of three
+   registers' outputs, so the new gates' enables arrive early.
+
+Power recovery after routing (combinational logic, 9.5 mW)
+   The ECO stage sizes cells down on paths with setup slack at SS, on the
+   extracted parasitics, and keeps 15 ps of slack on every path it touches.
+   Hold is repaired after it.
+
+Left out
+   The DPD's digit-serial multipliers (u_dpd, 1.3 mW while holding) work on
+   every cycle of a slot. The CFR detector and scaler pipelines load one
+   new sample per slot, but a slot is cut short when the input phase locks,
+   so gating them by slot phase needs its own proof; they are the next
+   candidate.
