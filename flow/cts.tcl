@@ -80,14 +80,30 @@ proc clock_network {block port} {
 # The tree builder would give the six 25 fF macro pins a macro tree of their
 # own, clocked well apart from the registers. They are disconnected here and
 # each gets its own leaf buffer on the register tree once it is built.
+#
+# An SRAM behind a clock gate of its own (its chip enable) is taken off at the
+# gate's clock pin instead, and the gate goes with it: left on the tree, a
+# gate with no sinks made the tree builder put 39 delay buffers in front of
+# it, which clocked the SRAM 400 ps after the registers that feed it.
 set sram_clocks {}
+set sram_gates {}
 foreach port {clk hclk} {
     foreach net [clock_network $block $port] {
         foreach term [$net getITerms] {
-            if {[[[$term getInst] getMaster] isBlock]} {
-                lappend sram_clocks [list [$term getInst] [[$term getMTerm] getName] $net]
-                $term disconnect
+            if {![[[$term getInst] getMaster] isBlock]} {
+                continue
             }
+            set gate [term_driver $net]
+            if {$gate ne "" && [string match ICG* [[[$gate getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
+                set gate [$gate getInst]
+                set gate_clock [$gate findITerm CLK]
+                lappend sram_clocks [list [$term getInst] [[$term getMTerm] getName] [$gate_clock getNet]]
+                dict set sram_gates [$term getInst] $gate
+                $gate_clock disconnect
+            } else {
+                lappend sram_clocks [list [$term getInst] [[$term getMTerm] getName] $net]
+            }
+            $term disconnect
         }
     }
 }
@@ -205,7 +221,13 @@ foreach entry $sram_clocks {
     set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
     set leaf_net [odb::dbNet_create $block ${name}_clock]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    if {[dict exists $sram_gates $macro]} {
+        set gate [dict get $sram_gates $macro]
+        [$gate findITerm CLK] connect $feed
+        [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    } else {
+        [$buffer findITerm A] connect $feed
+    }
     [$buffer findITerm Y] connect $leaf_net
     $term connect $leaf_net
 
@@ -219,6 +241,12 @@ foreach entry $sram_clocks {
     }
     $buffer setLocation $x [expr {$pin_y - [$sram_buffer_master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
+    # the SRAM's own gate goes one row below its buffer
+    if {[dict exists $sram_gates $macro]} {
+        set gate [dict get $sram_gates $macro]
+        $gate setLocation $x [expr {$pin_y - [$sram_buffer_master getHeight] / 2 - [[$gate getMaster] getHeight]}]
+        $gate setPlacementStatus PLACED
+    }
     lappend sram_buffers $buffer
 }
 detailed_placement
