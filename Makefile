@@ -185,14 +185,14 @@ own-checks: $(PATCH)/views.done $(HANDOFF)/manifest.txt
 # Equivalence proofs of the mutants that no test can catch, then the same
 # proofs on bad inputs, which must fail. The longest task, mutant 91's basis,
 # takes 10 to 12 minutes, and took 20 on an earlier form of its harness.
-# Mutant 104 is not equivalent: a simulation shows it beside the block, then
+# Mutant 105 is not equivalent: a simulation shows it beside the block, then
 # an unchanged copy that must show no difference.
 FORMAL_JOBS ?= 6
 formal:
 	FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run.sh $(BUILD)/formal good
 	FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run.sh $(BUILD)/formal bad
-	tests/formal/mutant_104/witness.sh $(BUILD)/formal/witness good
-	tests/formal/mutant_104/witness.sh $(BUILD)/formal/witness bad
+	tests/formal/mutant_105/witness.sh $(BUILD)/formal/witness good
+	tests/formal/mutant_105/witness.sh $(BUILD)/formal/witness bad
 
 # Both run even when the first fails, so every miss of a run is listed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

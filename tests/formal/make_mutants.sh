@@ -1,6 +1,6 @@
 #!/bin/sh
 # Mutated copies of the RTL for the formal proofs: mutants 91 and 106 of sign-off's default draw
-# and 109 of its seed-7 draw, or with "bad" a neighbouring mutant of each that does change an output.
+# and 96 and 110 of its seed-7 draw, or with "bad" a neighbouring mutant of each that does change an output.
 # Usage, from the project's root: tests/formal/make_mutants.sh DIR [good|bad]
 set -eu
 out=$1
@@ -33,9 +33,12 @@ good)
     mutate rtl/input_stage.sv "$out/input_stage_mutant.sv" input_stage_mutant \
         -e "/^                x_data <= accept_tx ? tx_in_tdata : 32'd0;$/d" \
         -e "s/^            x_first <= slot_start;$/&\n            x_data <= accept_tx ? tx_in_tdata : 32'd0;/"
-    # 109: u_cfr1.u_detector.strobe_low stuck at 1
+    # 110: u_cfr1.u_detector.strobe_low stuck at 1
     mutate rtl/cfr_peak_detector.sv "$out/cfr_peak_detector_mutant.sv" cfr_peak_detector_mutant \
         -e "s/^            if (strobe_low) begin$/            if (1'b1) begin/"
+    # 96: bit 3 of the drain count's load inverted, 7 in place of 15
+    mutate rtl/cfr_pulse_generator.sv "$out/cfr_pulse_generator_mutant.sv" cfr_pulse_generator_mutant \
+        -e "s/^            drain <= 4'd15;$/            drain <= 4'd7;/"
     ;;
 bad)
     # output_strobe_high stuck at 1, and slot_start stuck at 1 as the condition that loads x_valid
@@ -47,6 +50,9 @@ bad)
     # strobe_high stuck at 1 as the condition that loads candidate
     mutate rtl/cfr_peak_detector.sv "$out/cfr_peak_detector_mutant.sv" cfr_peak_detector_mutant \
         -e "s/^        end else if (strobe_high) begin$/        end else if (1'b1) begin/"
+    # a drain count of 4, one cycle short of emptying the pipeline
+    mutate rtl/cfr_pulse_generator.sv "$out/cfr_pulse_generator_mutant.sv" cfr_pulse_generator_mutant \
+        -e "s/^            drain <= 4'd15;$/            drain <= 4'd4;/"
     ;;
 *)
     echo "ERROR unknown set $mode (good or bad)"

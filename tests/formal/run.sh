@@ -1,5 +1,5 @@
 #!/bin/sh
-# Equivalence proofs of mutants 91, 106 and 109, and the same proofs on a bad input.
+# Equivalence proofs of mutants 91, 106, 96 and 110, and the same proofs on a bad input.
 # Usage, from the project's root: tests/formal/run.sh OUT [good|bad]
 # good: every task must PASS. bad: every task, run on the neighbouring mutant
 # or with BAD defined in its harness, must FAIL.
@@ -32,7 +32,8 @@ tests/formal/make_mutants.sh "$FORMAL_MUTANTS" "$mode"
 {
     for task in stream stage basis; do echo "tests/formal/mutant_91/mutant_91.sby 91_$task $task$suffix"; done
     for task in input front loads; do echo "tests/formal/mutant_106/mutant_106.sby 106_$task $task$suffix"; done
-    for task in hold products squares detector; do echo "tests/formal/mutant_109/mutant_109.sby 109_$task $task$suffix"; done
+    for task in hold products squares detector; do echo "tests/formal/mutant_110/mutant_110.sby 110_$task $task$suffix"; done
+    echo "tests/formal/mutant_96/mutant_96.sby 96_generator generator$suffix"
 } > "$out/$mode/tasks.txt"
 
 # sby's own exit code is not read: its status file gives the verdict

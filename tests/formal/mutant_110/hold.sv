@@ -1,5 +1,5 @@
-// Mutant 109, hold part: u_cfr0's output register from its own slot markers
-module mutant_109_hold (
+// Mutant 110, hold part: u_cfr0's output register from its own slot markers
+module mutant_110_hold (
     input logic             clk,
     input logic             rst,
     input logic             bypass,

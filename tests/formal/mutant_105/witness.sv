@@ -1,7 +1,7 @@
-// Mutant 104 against the block: two relock commands early in a stream change tx_out
+// Mutant 105 against the block: two relock commands early in a stream change tx_out
 `timescale 1ns/1ps
 
-module mutant_104_witness;
+module mutant_105_witness;
 
     logic clk = 1'b0;
     logic hclk = 1'b0;

@@ -1,5 +1,5 @@
-// Mutant 109, detector part: u_cfr1's peak detector beside the mutant's, on samples held for their slot
-module mutant_109_detector (
+// Mutant 110, detector part: u_cfr1's peak detector beside the mutant's, on samples held for their slot
+module mutant_110_detector (
     input logic             clk,
     input logic             rst,
     input logic             bypass,
@@ -29,7 +29,7 @@ module mutant_109_detector (
     // the products and squares parts, taken as proved
     logic steady;
 
-    mutant_109_steady #(.PART(3)) u_steady (
+    mutant_110_steady #(.PART(3)) u_steady (
         .clk, .rst, .in_first, .in_data, .first_delay(u_cfr1.first_delay[4:1]), .square_data(u_cfr1.square_data),
         .split_data(u_cfr1.split_data), .partials_i(u_cfr1.u_detector.partials_i),
         .partials_q(u_cfr1.u_detector.partials_q), .square_i(u_cfr1.u_detector.square_i),

@@ -1,8 +1,8 @@
-// Mutant 109: the slot stream that u_cfr0 gives u_cfr1, and what it makes of u_cfr1's
+// Mutant 110: the slot stream that u_cfr0 gives u_cfr1, and what it makes of u_cfr1's
 // squares pipeline. PART 1 asserts the reset and sample steps and the partial products,
 // PART 2 assumes those and asserts the squares, the power and the held power, and PART 3
 // assumes all of them.
-module mutant_109_steady #(
+module mutant_110_steady #(
     parameter int PART = 1
 ) (
     input  logic             clk,

@@ -1,5 +1,5 @@
-// Mutant 109, products and squares parts: u_cfr1's squares pipeline on samples held for their slot
-module mutant_109_pipeline (
+// Mutant 110, products and squares parts: u_cfr1's squares pipeline on samples held for their slot
+module mutant_110_pipeline (
     input logic             clk,
     input logic             rst,
     input logic             bypass,
@@ -22,7 +22,7 @@ module mutant_109_pipeline (
         .bus_request, .bus_write, .bus_address, .bus_write_data, .bus_read_data(), .bus_error()
     );
 
-    mutant_109_steady #(.PART(`PART)) u_steady (
+    mutant_110_steady #(.PART(`PART)) u_steady (
         .clk, .rst, .in_first, .in_data, .first_delay(u_cfr1.first_delay[4:1]), .square_data(u_cfr1.square_data),
         .split_data(u_cfr1.split_data), .partials_i(u_cfr1.u_detector.partials_i),
         .partials_q(u_cfr1.u_detector.partials_q), .square_i(u_cfr1.u_detector.square_i),
