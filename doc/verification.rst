@@ -224,6 +224,38 @@ with design 14 of 14, bench 16 of 16, coverage 99.8% of lines and 99.7% of
 branches, and mutants 30 of 30 and 18 of 20 (91 and 106 left), and the
 seed-7 draw with 30 of 30 and 18 of 20 (104 and 109 left).
 
+Release 2.0's RTL gates each SRAM's clock with its chip enable and loads a
+pulse generator's pipeline only while it is active and for 15 cycles after.
+On it (commit ``21ddd12``) both draws ran again with the mutants check alone,
+``signoff run signoff/kolwezi_dpd.toml --only mutants -j 3`` and the same
+with ``--seed 7``, and both passed their bars:
+
+=======  ===========  =============  ===============  ======
+Draw     All modules  Control logic  Survivors        Time
+=======  ===========  =============  ===============  ======
+default  30 of 30     18 of 20       91, 106          580 s
+seed 7   30 of 30     17 of 20       96, 105, 110     546 s
+=======  ===========  =============  ===============  ======
+
+The default draw's control mutants keep their numbers and changes, 91 and
+106 among them. Over all modules it now takes the enable of u_ram_wgt's
+clock gate stuck at 1 (mutant 5), which sign-off sets aside by rule because
+it changes only the RAM's idle pins, and draws mutant 32 in its place.
+Release 1.2's mutant 17 (``weight_read`` stuck at 0 in u_ram_wgt's chip
+enable) left the draw, and its mutants 5 to 16 are now 6 to 17.
+
+The seed-7 draw takes one mutant of the new logic, 96: bit 3 of the drain
+count's load inverted in generator 3 of u_cfr0, so that the count starts at
+7 instead of 15. It comes before the old survivors, so 103, 104 and 109 of
+release 1.2 are now 104, 105 and 110 with the same changes, and release
+1.2's mutant 110 (``u_capture.invalid`` stuck at 1) left the draw. The draw
+over all modules keeps its numbers and changes, 1, 10 and 17 among them.
+Sign-off's own proof did not decide mutant 96 within its minute, and ``make
+formal`` proves it equivalent (section Mutants that no test can catch).
+Apart from 96 and the default draw's set-aside mutant 5, neither draw took
+a mutant of the new enables (``pipe_enable``, the drain count, the multipliers' enable and
+the SRAM clock gates).
+
 Output clip count
 -----------------
 
@@ -302,8 +334,8 @@ sign-off's own mutant proofs take it, no input sequence tells either one
 apart from the original. A miter of the whole block is far beyond the
 solvers, so each proof is split into three SBY tasks on a few units, and
 the steps between the tasks are read from the RTL. ``make formal`` runs the
-six tasks and the four of mutant 109 (below), then each of them again on a
-bad input, where it must fail.
+six tasks, the four of mutant 110 and the one of mutant 96 (below), then
+each of them again on a bad input, where it must fail.
 ``tests/formal/run.sh`` writes the mutated modules with ``sed``, reads each
 task's verdict from SBY's status file, and counts a task that errors, times
 out (one hour) or gives no verdict as a failure.
@@ -406,6 +438,10 @@ mutants that no run caught:
 * 109, ``rtl/cfr_peak_detector.sv`` line 63:
   ``u_cfr1.u_detector.strobe_low`` stuck at 1.
 
+Release 2.0's seed-7 draw numbers these three 104, 105 and 110 (section
+Second draw of mutants), and the rest of this section and ``tests/formal``
+use those numbers.
+
 Its draw over all modules also left three (1, 10 and 17, in the power sum
 of u_cfr1's peak detector, the normalization shift of u_cfr0's peak scaler
 and the PEAK_COUNT address decode of u_cfr0's registers), which were not
@@ -416,7 +452,7 @@ the ``registers`` run fails there (the model does not have the clip count
 yet, so IRQ_ENABLE reads back ``00007F00`` against ``00003F00``), and the
 mutants check needs every run to pass on the unchanged RTL first.
 
-Mutant 103 is caught by the ``windows`` run. Its ``fb_data`` loads in every
+Mutant 104 is caught by the ``windows`` run. Its ``fb_data`` loads in every
 cycle, so it holds the feedback sample only in the first cycle of a slot
 and 0 after it. u_capture takes ``fb_data`` in a cycle with ``fb_first``
 set, except for the first sample of a capture with CAPTURE_DELAY 0, which
@@ -428,11 +464,9 @@ value first and compares eight x and feedback words with the stream, then
 writes CAPTURE_DELAY 5 for its capture of all 256 words. On the mutant it
 fails with ``feedback capture word 0 at delay 0 is 00000000, stream slot 55
 holds 06d51719``, while the other runs that capture pass. The seed-7 draw
-with this change counts 103 as caught by ``windows`` and passes its bars
-(control logic 18 of 20, one more proved equivalent by sign-off, 104 and
-109 left).
+with this change counts it as caught by ``windows``.
 
-Mutant 104 changes the outputs, but only where the model does not follow
+Mutant 105 changes the outputs, but only where the model does not follow
 the design, so no run can catch it. u_cfr0's output register then loads
 its low half in every cycle, which differs from the original only in the
 last cycle of a slot longer than one cycle (the stage task of mutant 91
@@ -448,7 +482,7 @@ delay line to lose its order. The specification's chapter on the CFR
 stages allows that when two slots are shortened within 20 slots (section
 Slot timing), and the model does not represent it.
 
-``tests/formal/mutant_104/witness.sh`` simulates the block beside a copy
+``tests/formal/mutant_105/witness.sh`` simulates the block beside a copy
 with the mutant in u_cfr0. It sets the thresholds to 0.3 and 0.2, loads the
 bench's cancellation pulse and writes COMMAND with relock twice back to
 back, which gives two relocks 40 cycles apart. The first relock meets the
@@ -461,13 +495,13 @@ three-cycle slot that begins in cycle 1661 of the simulation. It decides a
 peak in cycle 1668, and in cycle 1670 generator 2 loads the peak error
 ``E6EF4128`` in the block and ``E6C2419C`` in the mutant. ``tx_out`` then
 differs in 16 cycles from cycle 1734 on. With an unchanged copy in place of the mutant
-the same simulation shows no difference. Mutant 104 is therefore not
+the same simulation shows no difference. Mutant 105 is therefore not
 equivalent and stays a survivor. With fewer than three lock moves within
 20 slots u_cfr1 never sees a sample in a slot shorter than four cycles and
 the mutant changes no output, but that rests on reading the RTL and was
 not proved.
 
-Mutant 109 is equivalent. The low half of u_cfr1's held power then loads
+Mutant 110 is equivalent. The low half of u_cfr1's held power then loads
 in every cycle, so at a peak decision it holds the power of the cycle
 before rather than that of the last decision, and the two agree because
 u_cfr1's sample holds for its whole slot.
@@ -504,7 +538,7 @@ detector   u_cfr1 beside the mutated detector,    k-induction on z3
 The steps read from the RTL are these. u_cfr1's slot stream comes from
 u_cfr0 alone, so the claims of hold are the conditions that the other three
 tasks take. They take them, and the pipeline steps, from one module
-(``tests/formal/mutant_109/steady.sv``), which products and then squares
+(``tests/formal/mutant_110/steady.sv``), which products and then squares
 assert and the later tasks assume. The mutation changes only
 ``power_previous``, which is read only through ``rising``, and that only
 under ``strobe_high`` (``candidate``) and ``strobe_decide`` (``peak``). The
@@ -528,34 +562,82 @@ detector    ``strobe_high`` stuck at 1 as the condition that loads
             ``candidate`` (depth 16)
 ==========  ======================================================
 
+Drain count
+^^^^^^^^^^^
+
+Mutant 96 of release 2.0's seed-7 draw loads the drain count of u_cfr0's
+generator 3 with 7 instead of 15, so the generator's pipeline stops loading
+8 cycles earlier after ``active`` and ``start_operand`` fall or a reset
+ends. It is equivalent. From the first cycle with none of the three set,
+the operand register loads 0, and the partial products, the product and
+the part take the zero one cycle apart. ``correct`` falls one cycle after
+``active``, and ``pending`` adds the part back only under
+``accumulate_low`` and ``accumulate_high``, which are never set in two
+cycles in a row. Five loads therefore leave only zeros, and the later ones
+load zeros again. The mutant's ``operand_b`` keeps its last tap, which
+reaches no product while ``operand_a`` is 0, and both copies load it in
+the next ``start_operand`` cycle.
+
+=========  =====================================  ======================
+Task       Claim                                  Engine
+=========  =====================================  ======================
+generator  A pulse generator beside the mutated   abc pdr
+           one, with every input free: ``free``
+           and ``part`` agree in every cycle, as
+           do the phase, pointer, tap, error and
+           control registers, and while the
+           mutant's enable is low both pipelines
+           hold zeros
+=========  =====================================  ======================
+
+No step is read from the RTL. The mutation lies inside one generator, whose
+only outputs are ``free`` and ``part``, and the task leaves every input free,
+so the proof holds wherever the generator is placed. Its bad input loads
+the count with 4, one load short, and the task then fails in step 10 on the
+zeros claim. A bounded run of the same pair on ``part`` alone, with fixed
+taps and errors, showed the output change itself: after a reset during a
+start the count-4 copy keeps a part of ``0369C000``, which the original
+clears. With a count of 5 the task passes. These two runs were made by hand
+and are not part of ``make formal``.
+
 Results
 ^^^^^^^
 
-``tests/formal/run.sh`` with ``FORMAL_JOBS=4``, as ``make formal`` runs it,
-gave ``FORMAL PASS`` for both sets on commit ``599a651``, in 704 s and 30 s,
-and ``witness.sh`` gave ``WITNESS PASS`` for both of its cases (``tx_out``
-differs in 16 cycles beside the mutant and in none beside the unchanged
-copy):
+On release 1.2 (commit ``599a651``), ``tests/formal/run.sh`` with
+``FORMAL_JOBS=4`` gave ``FORMAL PASS`` for both sets in 704 s and 30 s, and
+``witness.sh`` gave ``WITNESS PASS`` for both of its cases.
+
+On release 2.0's RTL, ``make formal FORMAL_JOBS=3`` ran twice, each time in
+a clean export of its commit on the shared machine. With release 1.2's
+proofs unchanged (commit ``21ddd12``) it passed every step in 761 s: 10 of
+10 tasks gave PASS (699 s), 10 of 10 bad inputs gave FAIL (38 s), and
+``tx_out`` differed in 16 cycles from cycle 1734 beside mutant 105 and in
+none beside the unchanged copy, as on release 1.2. With the new numbers and
+the task of mutant 96 (commit ``132a9a6``) it gave ``FORMAL PASS`` for both
+sets, 11 of 11 each, in 848 s and 100 s, and ``WITNESS PASS`` for both
+cases with the same 16 cycles and none, 975 s in all:
 
 ==================  =======  ========  ==========  ========
 Task                Mutant   Time      Bad input   Time
 ==================  =======  ========  ==========  ========
-stream (91)         PASS     4 s       FAIL        7 s
-stage (91)          PASS     3 s       FAIL        18 s
-basis (91)          PASS     704 s     FAIL        11 s
+stream (91)         PASS     4 s       FAIL        8 s
+stage (91)          PASS     3 s       FAIL        15 s
+basis (91)          PASS     848 s     FAIL        19 s
 input (106)         PASS     0 s       FAIL        0 s
-front (106)         PASS     67 s      FAIL        7 s
-loads (106)         PASS     4 s       FAIL        3 s
-hold (109)          PASS     1 s       FAIL        1 s
-products (109)      PASS     295 s     FAIL        2 s
-squares (109)       PASS     19 s      FAIL        31 s
-detector (109)      PASS     1 s       FAIL        1 s
+front (106)         PASS     62 s      FAIL        9 s
+loads (106)         PASS     4 s       FAIL        4 s
+hold (110)          PASS     1 s       FAIL        1 s
+products (110)      PASS     291 s     FAIL        2 s
+squares (110)       PASS     14 s      FAIL        91 s
+detector (110)      PASS     0 s       FAIL        1 s
+generator (96)      PASS     126 s     FAIL        71 s
 ==================  =======  ========  ==========  ========
 
 The basis task took 1,235 s on its harness as it stood before its bad case
-was added, 516 s on commit ``dd68dbe`` and 593 s in an earlier run of the
-same files as ``599a651``, so its time follows small changes in the netlist
-and the load of the machine.
+was added, 516 s on commit ``dd68dbe``, 593 s and 704 s in two runs of the
+same files as ``599a651``, and 699 s and 848 s in the two runs on release
+2.0's RTL, so its time follows small changes in the netlist and the load of
+the machine.
 
 Weaknesses
 ----------
