@@ -23,3 +23,8 @@ power-table:
 # the reconciliation on a truncated instance table, and the script on a missing database
 test-power-table:
 	tests/cases/power_table_truncated.sh $(POWER_TABLE) $(SIGNOFF_DIR)
+
+# the stage power sum on bad tables
+.PHONY: test-stage-power
+test-stage-power:
+	tests/cases/stage_power_bad.sh
