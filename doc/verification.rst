@@ -291,6 +291,25 @@ either same-cycle rule and needs the matching clip_exact step to fail, and
 ``tests/cases/unit_dpd_clip_bad.sh`` does the same for the flag compare of
 the u_dpd unit bench.
 
+Unit benches and bad inputs
+---------------------------
+
+``make test-units`` runs every unit bench under ``tests/unit`` (adapt, ahb,
+cfr and dpd) and fails if one fails or has no runner. It takes under a
+minute, so CI runs it beside the model tests. The AHB bench had expected
+STEP_SHIFT to read 0 after reset, where the register table of the interface
+chapter and the RTL give 26; the expectation was corrected. On release
+2.0's RTL all four passed (52 s).
+
+``make test-check-bad-inputs`` runs the three bad-input scripts of the
+bench tests (``test-check-peaks-mutants``, ``test-check-bench-clip`` and
+``test-check-unit-dpd-clip``), and each target passes only when its script
+reports every mutant caught. On release 1.2's RTL they passed twice, in
+1,173 and 1,241 s, most of it in five full builds of the testbench. That is
+the whole of CI's 20-minute aim, so they run by hand and not in CI. Each
+target was seen to fail on a script that exits 0 without catching its
+mutants, and on a missing simulator.
+
 On commit ``00258ae``, with the clip cases, ``signoff run --only
 lock,design,bench,coverage,mutants`` passed all five checks: bench 16 of
 16, coverage 99.8% of lines (2,153 of 2,157) and 99.7% of branches (1,154
