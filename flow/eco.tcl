@@ -21,45 +21,6 @@ load_timing
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Master of every standard cell, and the cells whose master a step changed
-proc power_recovery_masters {block} {
-    set masters {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE"} {
-            dict set masters [$inst getName] [$master getName]
-        }
-    }
-    return $masters
-}
-
-proc power_recovery_changes {before after} {
-    set resized 0
-    dict for {name master} $after {
-        if {[dict exists $before $name] && [dict get $before $name] ne $master} {
-            incr resized
-        }
-    }
-    return "$resized cells resized, [expr {[dict size $after] - [dict size $before]}] cells added"
-}
-
-# Power at SS in the flow's own estimate (no workload activity: the tool's
-# default input activity), with the cell area and the worst setup slack
-proc write_power_summary {file_name title {changes ""}} {
-    set file [open $file_name a]
-    puts $file "$title"
-    if {$changes ne ""} {
-        puts $file "  $changes"
-    }
-    sta::set_cmd_scene func_slow
-    lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
-    puts $file [format "  estimate at SS: internal %.3f mW, switching %.3f mW, leakage %.3f mW, total %.3f mW" \
-        [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
-    puts $file [format "  cell area %.1f um2, worst setup slack at SS %.1f ps" \
-        [rsz::design_area] [sta::worst_slack -scene func_slow -max]]
-    close $file
-}
-
 # extracted timing before the change
 # The database and parasitics are the final stage's, kept as 6_pre_eco.*.
 # Extraction drops the router's patches from the database, which is then
@@ -70,7 +31,6 @@ proc write_power_summary {file_name title {changes ""}} {
 read_spef $out/6_pre_eco.spef
 read_tree_sdc
 write_slack_table $reports/6_eco_before.txt "6_eco, extracted parasitics, before the ECO (ps)"
-file delete -force $reports/6_eco_power.txt
 
 # Each net's pins and their places, to find the nets that the edits touch
 proc net_pins {block} {
@@ -131,17 +91,6 @@ puts "eco: $port_buffers input ports buffered"
 repair_design
 # No pin swaps, as in flow/route.tcl: sign-off's rtl check fails on them.
 repair_timing -setup -skip_buffer_removal -skip_pin_swap -repair_tns 100
-
-# power recovery
-# Cells on paths with setup slack at SS are sized down, on the extracted
-# parasitics, and no path is taken below 15 ps by it: the estimate of a
-# resized cell's new wires and the reroute can each cost a few ps. Hold is
-# repaired after it, since smaller cells change the hold paths too.
-set masters_before [power_recovery_masters $block]
-write_power_summary $reports/6_eco_power.txt "before power recovery"
-repair_timing -recover_power 100 -setup_margin 15 -skip_buffer_removal -skip_pin_swap
-write_power_summary $reports/6_eco_power.txt "after power recovery" \
-    [power_recovery_changes $masters_before [power_recovery_masters $block]]
 # The new buffers are timed here without wire parasitics (EST-0027): in run
 # 10 the repair reached +4.0 ps and the extraction after it read -2.2 ps
 # (sign-off -0.3 ps, 1 endpoint at FF); with 8 ps of margin run 11 read
