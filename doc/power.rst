@@ -62,13 +62,39 @@ Idle pulse generators (register clock pins, 1.9 mW in the ten largest groups)
    registers' outputs, so the new gates' enables arrive early.
 
 Power recovery after routing (combinational logic, 9.5 mW)
-   The ECO stage sizes cells down on paths with setup slack at SS, on the
-   extracted parasitics, and keeps 15 ps of slack on every path it touches.
-   Hold is repaired after it.
+   Sizing cells down where setup slack allows was tried in the ECO stage
+   with ``repair_timing -recover_power``, which re-times the block after
+   every trial and had not passed its first endpoint report after 20
+   minutes (run 17). A sizing pass of our own would gain little: the
+   exclusive-OR cells that carry most of the logic power (XNOR2x2 and
+   XOR2x2, 3.1 mW) have no smaller footprint in the library, since their x1
+   cells are wider. It is not in the flow.
 
 Left out
    The DPD's digit-serial multipliers (u_dpd, 1.3 mW while holding) work on
    every cycle of a slot. The CFR detector and scaler pipelines load one
    new sample per slot, but a slot is cut short when the input phase locks,
-   so gating them by slot phase needs its own proof; they are the next
-   candidate.
+   so gating them by slot phase needs its own proof. Loading each of their
+   registers only in the cycle after one of its inputs may have changed
+   needs no such proof, since a register that is not loaded already holds
+   the value it would load; that is the second attempt below.
+
+Results
+-------
+
+=====================================  ========  ====================================
+Build                                  Power     Notes
+=====================================  ========  ====================================
+release 1.2, signed off (run 14)       45.71 mW
+release 1.2's RTL at the clock tree    45.95 mW  the clock-tree estimate reads high
+(run 16)
+first attempt at the clock tree        41.64 mW  SRAM gates, idle generators
+(run 16)
+first attempt, signed off (run 17)     41.54 mW  0.44 mW over the goal
+second attempt at the clock tree       41.18 mW  detector and scaler loads as well,
+(run 16)                                         placed on 4 threads
+=====================================  ========  ====================================
+
+The SRAM gates saved 2.70 mW and the generator loads 1.59 mW in run 17, as
+planned. The clock tree above the new gates changed little, because the
+tree builder added delay buffers (BUFx12f) to level the new gated branches.

@@ -73,6 +73,18 @@ swapped the release 2.0 tree's 248 delay buffers to BUFx6f or BUFx4 in
 place moved the clock arrivals by more than 100 ps, so a swap would need a
 new balance. Neither was taken.
 
+Second attempt
+--------------
+
+The second attempt also loads each register of the CFR detectors and
+scalers only in the cycle after one of its inputs may have changed
+(commit ``d94129d``). Built through the clock tree with 4 threads in place
+of the flow's 8, it read 41.18 mW, 0.46 mW under the first attempt: the CFR
+registers' clock pins fell by 0.72 mW, and the comparators, the load
+registers and their clock gates added 0.26 mW. Its tree stage left setup at
+-0.2 ps and hold at +5.2 ps (FF). It is not routed yet, and a build on 8
+threads will differ from it in placement.
+
 Not checked
 -----------
 

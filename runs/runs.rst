@@ -16,7 +16,11 @@ Run 12 is the closure build of the frozen design from a clean clone (flow
 files of ``253cc14``, sign-off at ``59f0b3f``). Run 13 took run 12's
 build, added the hold ECO by threshold flavour after the ECO and signed off
 at ``29f0e2f``. Run 14 is release 1.2: run 13's build as the base and the
-functional ECO for the output clip count, signed off at ``e20bcaf``.
+functional ECO for the output clip count, signed off at ``e20bcaf``. Run 15 builds nothing: it splits run 14's sign-off power
+by unit. Run 16 judged release 2.0's power changes on clock-tree databases,
+with the stage's own timing. Run 17 is release 2.0's first build, from a
+new build folder whose stages ran as their inputs changed, signed off at
+``8bdd118``.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -35,4 +39,7 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 12   59f0b3f  sign-off   +10.2     0         +3.8 FF    0         0        114,367  58.6%  15,986.2    12_closure
 13   29f0e2f  sign-off   +10.2     0         +7.8 FF    0         0        114,367  58.6%  15,986.2    13_hold_flavours
 14   e20bcaf  sign-off   +9.5      0         +6.8 FF    0         0        114,702  58.7%  16,019.9    14_clip_count_eco
+15   edaf5c6  analysis   +9.5      0         +6.8 FF    0         0        114,702  58.7%  16,019.9    15_power_baseline
+16   c4a553d  CTS        +0.1      0         -19.2 FF   not run   not run  n/a      n/a    n/a         16_power_at_clock_tree
+17   8bdd118  sign-off   -1.9      -2.8      +3.2 FF    0         1        114,765  59.3%  16,224.6    17_power_build
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
