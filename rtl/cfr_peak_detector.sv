@@ -5,6 +5,7 @@
 module cfr_peak_detector (
     input  logic        clk,
     input  logic        rst,
+    input  logic        data_load,
     input  logic        in_first,
     input  logic        marker,
     input  logic [31:0] square_data,
@@ -12,6 +13,7 @@ module cfr_peak_detector (
     input  logic        slot_bypass,
     input  logic [31:0] threshold_sq,
     output logic [31:0] power,
+    output logic        power_load,
     output logic        peak
 );
 
@@ -21,7 +23,7 @@ module cfr_peak_detector (
 
     cfr_multiplier u_square_i (
         .clk      (clk),
-        .enable   (1'b1),
+        .enable   (data_load),
         .a        (17'($signed(square_data[15:0]))),
         .b        (17'($signed(split_data[15:0]))),
         .partials (partials_i)
@@ -29,7 +31,7 @@ module cfr_peak_detector (
 
     cfr_multiplier u_square_q (
         .clk      (clk),
-        .enable   (1'b1),
+        .enable   (data_load),
         .a        (17'($signed(square_data[31:16]))),
         .b        (17'($signed(split_data[31:16]))),
         .partials (partials_q)
@@ -44,14 +46,28 @@ module cfr_peak_detector (
     assign square_sum_i = 34'($signed(partials_i[0])) + (34'($signed(partials_i[1])) <<< 4) + (34'($signed(partials_i[2])) <<< 8) + (34'($signed(partials_i[3])) <<< 12);
     assign square_sum_q = 34'($signed(partials_q[0])) + (34'($signed(partials_q[1])) <<< 4) + (34'($signed(partials_q[2])) <<< 8) + (34'($signed(partials_q[3])) <<< 12);
 
+    logic square_load;
+
     always_ff @(posedge clk) begin
-        square_i <= square_sum_i[30:0];
-        square_q <= square_sum_q[30:0];
+        square_load <= rst || data_load;
+    end
+
+    always_ff @(posedge clk) begin
+        if (square_load) begin
+            square_i <= square_sum_i[30:0];
+            square_q <= square_sum_q[30:0];
+        end
     end
 
     // cycle 3: power, UQ2.30
     always_ff @(posedge clk) begin
-        power <= 32'(square_i) + 32'(square_q);
+        power_load <= rst || square_load;
+    end
+
+    always_ff @(posedge clk) begin
+        if (power_load) begin
+            power <= 32'(square_i) + 32'(square_q);
+        end
     end
 
     // strobes: THRESHOLD_SQ in cycle 1, decision in cycle 4

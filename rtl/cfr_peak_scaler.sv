@@ -5,6 +5,7 @@
 module cfr_peak_scaler (
     input  logic               clk,
     input  logic               rst,
+    input  logic               power_load,
     input  logic               in_first,
     input  logic               data_marker,
     input  logic [31:0]        power,
@@ -58,14 +59,35 @@ module cfr_peak_scaler (
 
     assign normalized = power << {shift_next, 1'b0};
 
+    // stage loads, as in the detector
+    logic index_load;
+    logic table_load;
+    logic ratio_load;
+    logic gain_load;
+    logic scale_load;
+    logic error_load;
+
     always_ff @(posedge clk) begin
-        shift <= shift_next;
+        index_load <= rst || power_load;
+        table_load <= rst || index_load || threshold_strobe;
+        ratio_load <= rst || table_load;
+        gain_load <= rst || ratio_load;
+        scale_load <= rst || gain_load || data_strobe_low || data_strobe_high;
+        error_load <= rst || scale_load;
+    end
+
+    always_ff @(posedge clk) begin
+        if (index_load) begin
+            shift <= shift_next;
+        end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-        index_low <= normalized[31:24];
-        index_high <= normalized[31:24];
+        if (index_load) begin
+            index_low <= normalized[31:24];
+            index_high <= normalized[31:24];
+        end
     end
 
     // cycle 5: table and shifted threshold
@@ -84,9 +106,11 @@ module cfr_peak_scaler (
     assign threshold_wide = {16'd0, threshold_held} << shift;
 
     always_ff @(posedge clk) begin
-        rsqrt <= rsqrt_value;
-        threshold_shifted <= threshold_wide[15:0];
-        threshold_overflow <= threshold_wide[31:16] != 16'd0;
+        if (table_load) begin
+            rsqrt <= rsqrt_value;
+            threshold_shifted <= threshold_wide[15:0];
+            threshold_overflow <= threshold_wide[31:16] != 16'd0;
+        end
     end
 
     // cycle 6: partial products of T * R
@@ -95,7 +119,7 @@ module cfr_peak_scaler (
 
     cfr_multiplier u_ratio (
         .clk      (clk),
-        .enable   (1'b1),
+        .enable   (ratio_load),
         .a        ({1'b0, threshold_shifted}),
         .b        ({1'b0, rsqrt}),
         .partials (partials_ratio)
@@ -118,8 +142,10 @@ module cfr_peak_scaler (
 
     (* keep *)
     always_ff @(posedge clk) begin
-        gain_i <= gain_sum[30:15];
-        gain_q <= gain_sum[30:15];
+        if (gain_load) begin
+            gain_i <= gain_sum[30:15];
+            gain_q <= gain_sum[30:15];
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -151,7 +177,7 @@ module cfr_peak_scaler (
 
     cfr_multiplier u_scale_i (
         .clk      (clk),
-        .enable   (1'b1),
+        .enable   (scale_load),
         .a        (17'($signed(held_i))),
         .b        ({1'b0, gain_i}),
         .partials (partials_i)
@@ -159,7 +185,7 @@ module cfr_peak_scaler (
 
     cfr_multiplier u_scale_q (
         .clk      (clk),
-        .enable   (1'b1),
+        .enable   (scale_load),
         .a        (17'($signed(held_q))),
         .b        ({1'b0, gain_q}),
         .partials (partials_q)
@@ -175,8 +201,10 @@ module cfr_peak_scaler (
     assign error_sum_q = 34'($signed(partials_q[0])) + (34'($signed(partials_q[1])) <<< 4) + (34'($signed(partials_q[2])) <<< 8) + (34'($signed(partials_q[3])) <<< 12) + 34'sd16384;
 
     always_ff @(posedge clk) begin
-        error_raw_i <= error_sum_i[30:15];
-        error_raw_q <= error_sum_q[30:15];
+        if (error_load) begin
+            error_raw_i <= error_sum_i[30:15];
+            error_raw_q <= error_sum_q[30:15];
+        end
     end
 
     // cycle 10: the clamp

@@ -63,6 +63,17 @@ module cfr_stage (
         end
     end
 
+    // The detector and scaler pipelines hold a sample for a whole slot, so
+    // each of their registers loads only in the cycle after one of its
+    // inputs may have changed. A register that is not loaded then holds the
+    // very value that it would load. Every stage loads on each cycle of a
+    // reset and the one after it, so that no stale value survives a reset.
+    logic data_load;
+
+    always_ff @(posedge clk) begin
+        data_load <= rst || in_data != square_data;
+    end
+
     // Slot registers hold the sample from cycle 2 until cycle 1 of the next
     // slot, so a shortened slot never mixes two samples. Bypass is read in
     // cycle 1, as are the thresholds and the pulse taps.
@@ -113,9 +124,12 @@ module cfr_stage (
     logic [31:0] power;
     logic        peak;
 
+    logic power_load;
+
     cfr_peak_detector u_detector (
         .clk          (clk),
         .rst          (rst),
+        .data_load    (data_load),
         .in_first     (in_first),
         .marker       (first_delay[3]),
         .square_data  (square_data),
@@ -123,6 +137,7 @@ module cfr_stage (
         .slot_bypass  (slot_bypass),
         .threshold_sq (threshold_sq),
         .power        (power),
+        .power_load   (power_load),
         .peak         (peak)
     );
 
@@ -133,6 +148,7 @@ module cfr_stage (
     cfr_peak_scaler u_scaler (
         .clk         (clk),
         .rst         (rst),
+        .power_load  (power_load),
         .in_first    (in_first),
         .data_marker (first_delay[4]),
         .power       (power),
