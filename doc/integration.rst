@@ -214,6 +214,26 @@ static IR drop, VDD                0.59%, 4.14 mV                  yes       12
 static IR drop, VSS                0.65%, 4.56 mV                  yes       12
 =================================  ==============================  ========  ===
 
+Release 2.0's first build (run 17, not a release) keeps the ports, pins,
+pin order and outline of release 1.2 and its power grid, and draws less
+power on the same workload:
+
+=================================  ==============================  ========  ===
+Quantity                           Value                           Estimate  Run
+=================================  ==============================  ========  ===
+power on the workload, TT          41.5 mW (release 1.2: 45.7)     yes       17
+cells and SRAMs from Liberty       29.5 mW (internal 19.6,         yes       17
+                                   switching 9.0, leakage 0.9)
+SRAMs' share                       15.3 mW (12.0 added, 3.3 from   yes       17
+                                   their views)
+clock network                      7.4 mW                          no        17
+static IR drop, worst rail         0.52%, 3.62 mV                  yes       17
+=================================  ==============================  ========  ===
+
+Each SRAM's clock now passes a clock gate of its own, enabled by its chip
+enable, which the top does not see. Its timing views are run 17's until
+release 2.0 is signed off.
+
 The limit is 3% per rail. The worst drop on both rails is at
 ``u_adapt.u_ram_wgt.u_macro``. For the figure to hold, the top must provide
 the M8 straps above (or a denser grid) with a via stack at each crossing,
