@@ -51,7 +51,8 @@ frozen, antenna, levels, faults``:
 Every other check passed, among them equiv 6 of 6, rtl 7 of 7, gatesim 24
 of 24, bench 16 of 16, mutants, drc, lvs, electrical, clocks and ir. The
 project's own checks (floorplan, fanout, Vt at 6.4% SLVT, clock tree,
-four-state reset, scan shift, views, hand-off SDCs) ran after it.
+four-state reset, scan shift, views, hand-off SDCs) ended ``OWN CHECKS
+PASS``.
 
 =============================  ===========  ===========
 Figure                         Release 1.2  Run 17
@@ -99,6 +100,12 @@ The power goal is 0.44 mW away. The next attempt loads the CFR detector
 and scaler registers only after one of their inputs may have changed,
 which read 0.46 mW less than this build at the clock tree (run 16's
 method); its RTL passes the locked bench. The setup miss needs a closure
-stage that keeps hold buffers off setup-critical branches, and the hold at
+stage. A first try gave the threshold-flavour stage a setup pass, which
+gives the slowest cells of each path under 8 ps at SS a faster flavour
+where hold at FF through them stays above 20 ps; on run 17's ECO database
+it found both endpoints and their 22 drivers, and then OpenROAD stopped on
+an assertion in the timer (``TableBlock<Edge>``) when asked for a pin's
+hold slack, in either order of the setup and hold searches. It is not in
+the flow. Hold buffers should also stay off setup-critical branches, and the hold at
 FF (+3.2 ps) is under the 6 ps that the block keeps for a top that times it
 flat. Release 2.0 then needs one build of one commit from an empty folder.
