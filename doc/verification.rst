@@ -256,6 +256,14 @@ Apart from 96 and the default draw's set-aside mutant 5, neither draw took
 a mutant of the new enables (``pipe_enable``, the drain count, the multipliers' enable and
 the SRAM clock gates).
 
+On the second attempt's RTL (commit ``864249c``), which also loads the CFR
+detector and scaler registers only after one of their inputs may have
+changed, CI's mutants check passed with survivors 91, 99 and 107 in the
+control draw. 107 is 106 renumbered. 99 holds ``u_cfr0.u_scaler.table_load``
+at 1, which loads that stage on every cycle as release 1.2 did; it changes
+no output, but no proof of it has been run, and the seed-7 draw and ``make
+formal`` were not run on this RTL.
+
 Output clip count
 -----------------
 
