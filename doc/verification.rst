@@ -314,7 +314,7 @@ bench tests (``test-check-peaks-mutants``, ``test-check-bench-clip`` and
 ``test-check-unit-dpd-clip``), and each target passes only when its script
 reports every mutant caught. On release 1.2's RTL they passed twice, in
 1,173 and 1,241 s, most of it in five full builds of the testbench, and on
-release 2.0's RTL (commit ``effeba2``) they passed again in 1,301 s. That
+the first attempt's RTL of release 2.0 (commit ``effeba2``) they passed again in 1,301 s. That
 is the whole of CI's 20-minute aim, so they run by hand and not in CI. Each
 target was seen to fail on a script that exits 0 without catching its
 mutants, and on a missing simulator.
