@@ -262,12 +262,24 @@ generator has its own 2-bit phase counter, restarted from that shift register
 4 cycles after ``in_first``, and the slot registers are loaded in cycle 1 from
 the registered ``in_data``, so a slot of any length delivers its own sample.
 
-The delay line is a 20-entry FIFO written once per input slot and read once
-per output slot. Each output slot therefore carries the sample of the input
-slot 79 cycles before it, even across a shortened slot, and no sample is lost
-or repeated unless two slots are shortened within 20 slots. A slot is
-shortened only when the lock moves, after at least 50 empty slots or on the
-relock command. After 50 empty slots the stage holds only zero samples and no
+The delay line is a 22-entry FIFO written once per input slot and read once
+per output slot. Each output slot therefore carries the sample, or the
+emptiness, of the input slot 79 cycles before it, however closely shortened
+slots follow each other, and a shortened slot, which is always empty, never
+carries a sample. A slot's entry is written in its cycle 2, read in cycle 77
+of its output slot and written again by the slot 22 later, so up to 21 slots
+may start in the 74 cycles after its own. Four-cycle slots start 18 there,
+and with k of the slots there shortened to one cycle (74 + 3k) / 4, rounded
+down. A slot is shortened only when the lock moves (predistorter chapter,
+Phase lock), and at most one slot between two releases of the lock. A
+release after 50 empty slots follows 196 cycles without a lock, and relock
+commands land at least 33 cycles apart: each is a register write, and the
+slave raises the bridge request of the next write no sooner than three
+``hclk`` cycles after it dropped that of the last one (interface, Bridge). At
+most three releases therefore fall in the 74 cycles, at most four slots
+there are shortened, and at most 21 slots start there.
+
+After 50 empty slots the stage holds only zero samples and no
 pulses, so its output matches the model exactly. A relock during traffic can
 spoil the peak processing of the samples within 20 slots of the shortened
 slot, which the model does not represent.
@@ -286,7 +298,7 @@ Module                            Contents
 ``cfr_multiplier``                first cycle of a 17x17 product: four 17x4 slices
 ``cfr_allocator``                 lowest free generator, counter events
 ``cfr_pulse_generator`` (4)       tap pointer and latch, operands, product, part
-``cfr_delay_line``                20-entry FIFO of sample, valid and bypass
+``cfr_delay_line``                22-entry FIFO of sample, valid and bypass
 ``cfr_subtractor``                pulse sum, rounding, saturation, output register
 ================================  ======================================================
 
@@ -294,7 +306,7 @@ Every multiplier takes two cycles with registers on both sides. The first
 cycle forms four partial products, one per 4-bit slice of the second operand,
 and the second adds them, together with any other operand of that step. A
 stage has nine: two for the squares, one for T * R, two for x * g and one in
-each generator. It has about 3,250 flip-flops: 780 in the delay line (680 of
+each generator. It has about 3,330 flip-flops: 860 in the delay line (748 of
 them entries), about 320 in each generator with its multiplier, and 79 in
 the slot marker delay.
 
@@ -307,7 +319,8 @@ output strobes. The copies sit in ``(* keep *)`` processes so that synthesis
 does not merge them, within a generator or across generators. The operand
 registers of the multipliers are left to synthesis, which buffers them.
 
-A trial synthesis of the stage alone with the project's synthesis script
+A trial synthesis of the stage alone, then with a 20-entry delay line, with
+the project's synthesis script
 (``flow/synth.tcl``: LVT, RVT and SLVT libraries at the slow corner, ABC with
 a 750 ps target, no placement) gave the Cells and Arrival columns above. With
 a 1.0 ns clock and 30 ps uncertainty every register-to-register path meets
@@ -344,6 +357,8 @@ traffic      band-limited signal with empty slots, threshold writes, counter
              reads and clears, the pulse rewritten while pulses are in flight
 relock       lock moves after 55 empty slots with slots shortened to 1, 2 and 3
              cycles
+close_cuts   two, three and four slots shortened to 1, 2 and 3 cycles within
+             20 slots, a sample in every other slot and no peak near the cuts
 extremes     T = 0, most negative taps, inconsistent THRESHOLD and
              THRESHOLD_SQ, random full-scale samples
 ===========  ==================================================================

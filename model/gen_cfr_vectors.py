@@ -306,6 +306,39 @@ def case_relock():
     return case
 
 
+def case_close_cuts():
+    """Slots shortened close together in traffic, as back-to-back lock moves give.
+
+    Each group cuts slots to the given lengths, the given number of slots apart,
+    with a sample in every other slot. The samples near the cuts stay far below
+    the threshold, and the peaks of the bursts between the groups are done
+    before the next group starts.
+    """
+    case = Case("close_cuts")
+    rng = random.Random(11)
+    case.set_pulse(0, sinc_pulse())
+    case.threshold(0, 0.5)
+    case.add_empty(8)
+    groups = (
+        ((1, 1), 10),
+        ((2, 3), 6),
+        ((1, 1, 1), 6),
+        ((1, 2, 3), 8),
+        ((3, 1, 2), 4),
+        ((1, 1, 1, 1), 6),
+    )
+    for lengths, spacing in groups:
+        case.add_signal(multitone(rng, 80, rms=0.32))
+        case.add_signal(multitone(rng, 40, rms=0.05))
+        for length in lengths:
+            case.add(False, length=length)
+            case.add_signal(multitone(rng, spacing - 1, rms=0.05))
+        case.add_signal(multitone(rng, 40, rms=0.05))
+    case.add_empty(LATENCY_SLOTS + 8)
+    case.read(case.here() - 2, PEAK_COUNT)
+    return case
+
+
 def case_extremes():
     case = Case("extremes")
     # most negative taps everywhere exercise the widest products
@@ -338,7 +371,7 @@ def case_extremes():
     return case
 
 
-CASES = [case_flat_top, case_close_peaks, case_lone_peak, case_bypass, case_traffic, case_relock, case_extremes]
+CASES = [case_flat_top, case_close_peaks, case_lone_peak, case_bypass, case_traffic, case_relock, case_close_cuts, case_extremes]
 
 
 def main():

@@ -1,8 +1,16 @@
-// Look-ahead delay line. It is a 20-entry FIFO written once per input slot and
-// read once per output slot, so each read returns the sample of the matching
-// input slot even when a slot was shortened in between. Writes come in cycle 2
-// of a slot and reads in cycle 77, so four-cycle slots need 19 entries and one
-// shortened slot inside that window can need a twentieth.
+// Look-ahead delay line. It is a 22-entry FIFO written once per input slot and
+// read once per output slot, so each read returns the sample, or the
+// emptiness, of the matching input slot however the slots in between were
+// shortened. A slot's entry is written in its cycle 2, read in cycle 77 and
+// written again by the slot 22 later, so up to 21 slot starts may fall into
+// the 74 cycles after its own. With k of the slots there shortened to one
+// cycle, (74 + 3k) / 4 rounded down start there: 18 with none, 21 with four.
+// Only a new lock shortens a slot, and at most one slot between two releases
+// of the lock. A release after 50 empty slots follows 196 cycles without a
+// lock, and relock commands come at least 33 cycles apart (each is a register
+// write, one four-phase handshake of the bridge across two-flop synchronizers
+// on both clocks), so at most three releases fall into the 74 cycles and at
+// most four slots there are shortened.
 module cfr_delay_line (
     input  logic        clk,
     input  logic        rst,
@@ -18,7 +26,7 @@ module cfr_delay_line (
     output logic        read_bypass_high
 );
 
-    localparam int DEPTH = 20;
+    localparam int DEPTH = 22;
 
     // strobes and read pointers, one copy per load group
     logic             write_strobe_entry;

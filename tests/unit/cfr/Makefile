@@ -4,7 +4,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 SIM ?= verilator
 UNIT_JOBS ?= 4
 BUILD := $(ROOT)/build/cfr/unit/$(SIM)
-CASES := flat_top close_peaks lone_peak bypass traffic relock extremes
+CASES := flat_top close_peaks lone_peak bypass traffic relock close_cuts extremes
 RTL := $(addprefix $(ROOT)/rtl/,cfr_stage.sv cfr_registers.sv cfr_peak_detector.sv cfr_peak_scaler.sv \
 	cfr_rsqrt_table.sv cfr_multiplier.sv cfr_allocator.sv cfr_pulse_generator.sv cfr_delay_line.sv \
 	cfr_subtractor.sv)
