@@ -189,9 +189,11 @@ Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==========================================
 0x00     THRESHOLD        RW      0x7FFF      [15:0] T, UQ1.15
 0x04     THRESHOLD_SQ     RW      0xFFFFFFFF  [31:0] T*T, UQ2.30, written by software
-0x08     PEAK_COUNT       RO/WC   0           peaks found, saturating; a write clears
-0x0C     SKIP_COUNT       RO/WC   0           peaks skipped for want of a generator,
-                                              saturating; a write clears
+0x08     PEAK_COUNT       RO/WC   0           [31:0] peaks found, saturating at
+                                              0xFFFFFFFF; a write clears
+0x0C     SKIP_COUNT       RO/WC   0           [31:0] peaks skipped for want of a
+                                              generator, saturating at 0xFFFFFFFF; a
+                                              write clears
 =======  ===============  ======  ==========  ==========================================
 
 The reset values find no peak, because no p exceeds 0xFFFFFFFF. THRESHOLD
@@ -282,7 +284,10 @@ there are shortened, and at most 21 slots start there.
 After 50 empty slots the stage holds only zero samples and no
 pulses, so its output matches the model exactly. A relock during traffic can
 spoil the peak processing of the samples within 20 slots of the shortened
-slot, which the model does not represent.
+slot, which the model does not represent. Their peak decisions, peak errors
+and generator grants are not specified, and the generators that these take
+or leave free are granted to later peaks by the usual rule, so the effect
+lasts until the generators have drained.
 
 Implementation
 --------------

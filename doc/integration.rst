@@ -449,9 +449,12 @@ Figure                                 Specification       RTL      Final netlis
 input-to-output latency                fixed, <= 200       181      181            12
                                        cycles
 throughput                             250 Msps            250.000  250.000        12
-update after a capture, two taps       <= 18,000 cycles    16,640   16,640         12
+update after a capture, two taps [#]_  <= 18,000 cycles    16,640   16,640         12
 memory taps                            2 to 4              2        2              12
 =====================================  ==================  =======  =============  ===
+
+.. [#] From the irq of capture_done to that of update_done (16,637 cycles
+   between the two status bits, rounded to ``hclk`` edges).
 
 At 1.0 GHz the latency is 181 ns and the update 16.64 us. A valid must
 arrive in phase 0 of a four-cycle slot (Kolwezi-DPD specification, Sample

@@ -208,8 +208,9 @@ Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==========================================
 
 ``irq`` is high while any sticky status bit is set whose enable is set. It
-is synchronized to ``hclk``, so it follows STATUS two to three ``hclk`` cycles
-later.
+is registered on ``clk`` one cycle after STATUS and passes a two-flop
+``hclk`` synchronizer, so the pin changes on the second or third ``hclk``
+edge after STATUS changes (1.2 to 2.2 ``hclk`` periods).
 
 Commands and status
 ^^^^^^^^^^^^^^^^^^^
@@ -223,8 +224,11 @@ Command      Action
 capture      starts a capture, refused while a capture or an update runs
 update       starts an update on the current capture contents, refused while
              a capture or an update runs
-swap         copies the shadow bank into the active bank at the next slot boundary, or
-             after the update that runs, and sets swap_done
+swap         sends the predistorter a swap pulse, which copies the shadow bank into
+             the active bank at its next sample boundary (predistorter chapter,
+             Swap). swap_done reads 1 from the pulse cycle s on, and the copy
+             ends in s + 2 to s + 5. A swap during an update is held (Where
+             requests meet).
 relock       releases the phase lock at once
 ===========  ================================================================
 
@@ -260,9 +264,11 @@ Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==========================================
 0x00     THRESHOLD        RW      0x7FFF      [15:0] T, UQ1.15
 0x04     THRESHOLD_SQ     RW      0xFFFFFFFF  [31:0] T*T, UQ2.30, written by software
-0x08     PEAK_COUNT       RO/WC   0           peaks found, saturating; a write clears
-0x0C     SKIP_COUNT       RO/WC   0           peaks skipped for want of a generator,
-                                              saturating; a write clears
+0x08     PEAK_COUNT       RO/WC   0           [31:0] peaks found, saturating at
+                                              0xFFFFFFFF; a write clears
+0x0C     SKIP_COUNT       RO/WC   0           [31:0] peaks skipped for want of a
+                                              generator, saturating at 0xFFFFFFFF; a
+                                              write clears
 =======  ===============  ======  ==========  ==========================================
 
 Pulse (u_pulse at 0x200)
@@ -303,10 +309,13 @@ request is performed whole.
 |                                  | and its order against the engine's writes is free. |
 +----------------------------------+----------------------------------------------------+
 | swap command while an update     | held, and STATUS swap_pending is 1. The swap is    |
-| runs, or in the cycle an update  | performed at the first slot boundary after the     |
-| is started                       | update ends, and swap_done is set then. A second   |
-|                                  | swap command while one is pending is merged with   |
-|                                  | it.                                                |
+| runs, or in the cycle an update  | issued in the first cycle in which update_busy is  |
+| is started                       | 0 (N + 1 of the update schedule), and swap_done is |
+|                                  | set at the end of that cycle. Its pulse reaches    |
+|                                  | the predistorter in N + 2, so the first sample     |
+|                                  | computed with the new bank is the first whose      |
+|                                  | cycle t + 11 is N + 4 or later. A second swap      |
+|                                  | command while one is pending is merged with it.    |
 +----------------------------------+----------------------------------------------------+
 | capture or update command while  | ignored, and command_rejected is set. Capture and  |
 | a capture or an update runs      | update in one COMMAND write start the capture and  |

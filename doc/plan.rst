@@ -86,7 +86,9 @@ What a reset of one domain does:
 * ``hresetn`` alone: the AHB slave and the request side of the bridge return
   to idle. The core keeps running with its registers intact. A transfer whose
   request had not yet been raised is lost. One whose request was raised is
-  performed exactly once, as a whole.
+  performed exactly once, as a whole. ``irq`` is 0 from the first ``hclk``
+  edge of the reset and follows STATUS again from the second edge at which
+  ``hresetn`` is high. The sticky bits and their enables keep their values.
 * both: as each alone.
 
 Minimum reset lengths, long enough for every pipeline and handshake that the
