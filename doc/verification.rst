@@ -264,6 +264,21 @@ at 1, which loads that stage on every cycle as release 1.2 did; it changes
 no output, but no proof of it has been run, and the seed-7 draw and ``make
 formal`` were not run on this RTL.
 
+On the RTL with the 22-entry CFR delay line (commit ``3017066``), CI's
+check (``make bench``: lock, design, bench, coverage and mutants, ``-j 7``)
+passed 5 of 5 with survivors 91, 99, 107 and 111 in the control draw, the
+mutants check in 464 s. 111 holds ``u_cfr0.u_delay.write_strobe_entry`` at 1
+in the write of ``entry_valid``, so the entry under the write pointer, the
+oldest in the ring, takes the input slot's valid flag in every cycle. That
+entry has been read unless 21 slots start within the 74 cycles after its
+own, which takes four slots cut to one cycle (specification, CFR chapter,
+Slot timing), and the locked testbench never cuts so many. The CFR unit
+testbench's ``close_cuts`` case, whose last group cuts four slots to one
+cycle six slots apart, catches it: with the mutant written into the RTL by
+hand, slot 1014 came out valid where the model expects it empty, and the
+other seven cases passed. Mutant 111 is therefore not equivalent, and no
+test that sign-off's draw runs can catch it.
+
 Output clip count
 -----------------
 
@@ -494,40 +509,32 @@ fails with ``feedback capture word 0 at delay 0 is 00000000, stream slot 55
 holds 06d51719``, while the other runs that capture pass. The seed-7 draw
 with this change counts it as caught by ``windows``.
 
-Mutant 105 changes the outputs, but only where the model does not follow
-the design, so no run can catch it. u_cfr0's output register then loads
-its low half in every cycle, which differs from the original only in the
-last cycle of a slot longer than one cycle (the stage task of mutant 91
-shows this for any CFR stage, since its inputs are free). u_cfr1 reads that
-half only into its squares pipeline, and the changed power reaches its
-peak error in cycle 9 of the next slot. A generator loads the peak error
-two cycles after a peak decision, which comes in cycle 4 of the slot after
-the candidate's. Slots of one to three cycles never come two in a row (the
-stream task of mutant 91), so a generator loads the changed value only
-after a candidate in a slot of three cycles that follows a longer one. A
-slot that a lock move shortens is empty, so such a candidate needs u_cfr0's
-delay line to lose its order. The specification's chapter on the CFR
-stages allows that when two slots are shortened within 20 slots (section
-Slot timing), and the model does not represent it.
+Mutant 105 makes u_cfr0's output register load its low half in every
+cycle, which differs from the original only in the last cycle of a slot
+longer than one cycle (the stage task of mutant 91 shows this for any CFR
+stage, since its inputs are free). u_cfr1 reads that half only into its
+squares pipeline, and the changed power reaches its peak error in cycle 9
+of the next slot. A generator loads the peak error two cycles after a peak
+decision, which comes in cycle 4 of the slot after the candidate's. Slots
+of one to three cycles never come two in a row (the stream task of mutant
+91), so a generator loads the changed value only after a candidate in a
+slot of three cycles that follows a longer one. A slot that a lock move
+shortens is empty, and u_cfr0's delay line keeps the order of its slots
+however closely the lock moves follow each other (specification, CFR
+chapter, Slot timing), so u_cfr1 never sees a sample in a slot shorter than
+four cycles and the mutant changes no output. That rests on reading the
+RTL and was not proved, so 105 is listed as a survivor that is believed
+equivalent.
 
 ``tests/formal/mutant_105/witness.sh`` simulates the block beside a copy
 with the mutant in u_cfr0. It sets the thresholds to 0.3 and 0.2, loads the
 bench's cancellation pulse and writes COMMAND with relock twice back to
-back, which gives two relocks 40 cycles apart. The first relock meets the
-first valid after the reset, which cuts its empty slot to three cycles and
-leaves the lock open. A valid in phase 2 of the next empty slot cuts that
-slot to two cycles and locks, and after the second relock a valid in phase
-1 of an empty slot cuts it to one cycle. These three cuts within 20 slots
-overfill u_cfr0's delay line, and u_cfr1 sees a later sample in the
-three-cycle slot that begins in cycle 1661 of the simulation. It decides a
-peak in cycle 1668, and in cycle 1670 generator 2 loads the peak error
-``E6EF4128`` in the block and ``E6C2419C`` in the mutant. ``tx_out`` then
-differs in 16 cycles from cycle 1734 on. With an unchanged copy in place of the mutant
-the same simulation shows no difference. Mutant 105 is therefore not
-equivalent and stays a survivor. With fewer than three lock moves within
-20 slots u_cfr1 never sees a sample in a slot shorter than four cycles and
-the mutant changes no output, but that rests on reading the RTL and was
-not proved.
+back, which gives two relocks 40 cycles apart and three slots cut to three,
+two and one cycles within 20 slots. Its ``good`` set expects ``tx_out`` to
+differ, as it did while the delay line had 20 entries and overfilled there.
+On the 22-entry delay line (commit ``3017066``) it reports ``WITNESS FAIL
+(good): tx_out differs in 0 cycles``, so ``make formal`` fails at that
+step; the failure is kept, and it agrees with the reasoning above.
 
 Mutant 110 is equivalent. The low half of u_cfr1's held power then loads
 in every cycle, so at a peak decision it holds the power of the cycle
@@ -666,6 +673,37 @@ was added, 516 s on commit ``dd68dbe``, 593 s and 704 s in two runs of the
 same files as ``599a651``, and 699 s and 848 s in the two runs on release
 2.0's RTL, so its time follows small changes in the netlist and the load of
 the machine.
+
+On the RTL of commit ``3017066`` (the second attempt's loads and the
+22-entry delay line), ``tests/formal/run.sh`` with ``FORMAL_JOBS=6`` and
+``witness.sh`` were run step by step, beside a layout run. Eight of 11
+tasks pass and 11 of 11 bad inputs fail, but the set fails:
+
+==================  ===========  ========  ==========  ========
+Task                Mutant       Time      Bad input   Time
+==================  ===========  ========  ==========  ========
+stream (91)         PASS         5 s       FAIL        10 s
+stage (91)          PASS         5 s       FAIL        14 s
+basis (91)          PASS         2,032 s   FAIL        16 s
+input (106)         PASS         0 s       FAIL        0 s
+front (106)         **FAIL**     3 s       FAIL        2 s
+loads (106)         PASS         6 s       FAIL        16 s
+hold (110)          PASS         1 s       FAIL        1 s
+products (110)      PASS         1,936 s   FAIL        2 s
+squares (110)       **UNKNOWN**  1 s       FAIL        19 s
+detector (110)      **UNKNOWN**  1 s       FAIL        1 s
+generator (96)      PASS         146 s     FAIL        64 s
+==================  ===========  ========  ==========  ========
+
+The three misses are of the harnesses, which model the first attempt's
+peak detector and scaler, whose registers loaded in every cycle. front
+and detector instantiate copies of those units without their new load
+inputs (Yosys: ``data_load is used but has no driver``), and the squares
+task's induction fails on the pipeline claims of ``steady.sv``, which take
+a load in every cycle. Mutants 106 (107 in the current default draw) and
+110 are therefore not proved equivalent on this RTL; the harnesses are not
+redone yet. The witness of mutant 105 shows no difference in either set,
+which fails its ``good`` set (section Mutants that no test can catch).
 
 Weaknesses
 ----------
