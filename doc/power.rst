@@ -93,8 +93,14 @@ first attempt at the clock tree        41.64 mW  SRAM gates, idle generators
 first attempt, signed off (run 17)     41.54 mW  0.44 mW over the goal
 second attempt at the clock tree       41.18 mW  detector and scaler loads as well,
 (run 16)                                         placed on 4 threads
+second attempt with the 22-entry       40.92 mW  0.18 mW under the goal
+delay line, signed off (run 18)
 =====================================  ========  ====================================
 
 The SRAM gates saved 2.70 mW and the generator loads 1.59 mW in run 17, as
 planned. The clock tree above the new gates changed little, because the
 tree builder added delay buffers (BUFx12f) to level the new gated branches.
+In run 18 the detector and scaler loads, with two more entries in each CFR
+delay line, took the two CFR stages from 10.80 to 10.15 mW and the block to
+40.92 mW, 0.62 mW under run 17, where the clock-tree estimates of run 16
+gave 0.46 mW.

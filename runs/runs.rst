@@ -20,7 +20,10 @@ functional ECO for the output clip count, signed off at ``e20bcaf``. Run 15 buil
 by unit. Run 16 judged release 2.0's power changes on clock-tree databases,
 with the stage's own timing. Run 17 is release 2.0's first build, from a
 new build folder whose stages ran as their inputs changed, signed off at
-``8bdd118``.
+``8bdd118``. Run 18 is one build of ``3017066`` (both power attempts and
+the 22-entry CFR delay line) from an empty folder, signed off at
+``48c420a``, which adds only the views, picture, figures and pending rows
+that it gave.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -42,4 +45,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 15   edaf5c6  analysis   +9.5      0         +6.8 FF    0         0        114,702  58.7%  16,019.9    15_power_baseline
 16   c4a553d  CTS        +0.1      0         -19.2 FF   not run   not run  n/a      n/a    n/a         16_power_at_clock_tree
 17   8bdd118  sign-off   -1.9      -2.8      +3.2 FF    0         1        114,765  59.3%  16,224.6    17_power_build
+18   48c420a  sign-off   +1.3      0         +5.5 FF    0         0        115,685  59.4%  16,396.0    18_delay_line_build
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
