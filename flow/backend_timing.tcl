@@ -16,6 +16,20 @@ proc read_tree_sdc {} {
     }
 }
 
+# Electrical repair after placement
+# Without a margin, repair_design counts a pin that is a little over its
+# limit and makes no move on it: on run 18's clock-tree database it found the
+# output inverter of tx_out_tvalid, 53 um from its pin, at 330 ps against
+# 320 ps at the slow corner, and resized and buffered nothing. With a margin
+# it repairs every pin within that share of its limit; at 20% it resized that
+# inverter, which then read 164 ps. Every repair after placement uses the
+# margin, since routed wires add to the placement estimate.
+set repair_slew_margin 20
+set repair_cap_margin 20
+proc repair_electrical {} {
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+}
+
 # Worst and total slack, setup and hold, for each mode and corner
 proc write_slack_table {file_name title} {
     set file [open $file_name w]

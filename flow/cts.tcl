@@ -394,7 +394,7 @@ write_clock_summary $reports/4_cts_clocks_balanced.txt "4_cts, tree after balanc
 # repair
 # Hold is repaired with a margin for the difference between the placement
 # estimate here and the extracted parasitics of sign-off.
-repair_design
+repair_electrical
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -repair_tns 100
 detailed_placement

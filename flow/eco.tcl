@@ -88,7 +88,7 @@ puts "eco: $port_buffers input ports buffered"
 # flow's own port buffers), so it is left out here. They are not held with
 # dont_touch: hold repair then cannot buffer their port nets and stops
 # (RSZ-3009 on scan_in[4] in the first ECO run on run 08's layout).
-repair_design
+repair_electrical
 # No pin swaps, as in flow/route.tcl: sign-off's rtl check fails on them.
 repair_timing -setup -skip_buffer_removal -skip_pin_swap -repair_tns 100
 # The new buffers are timed here without wire parasitics (EST-0027): in run

@@ -125,7 +125,7 @@ read_tree_sdc
 write_slack_table $reports/5_global_route_before_repair.txt "5_route, global route parasitics, before repair (ps)"
 
 # repair on global route parasitics
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_route_congestion_repair_design.rpt
