@@ -274,12 +274,14 @@ may start in the 74 cycles after its own. Four-cycle slots start 18 there,
 and with k of the slots there shortened to one cycle (74 + 3k) / 4, rounded
 down. A slot is shortened only when the lock moves (predistorter chapter,
 Phase lock), and at most one slot between two releases of the lock. A
-release after 50 empty slots follows 196 cycles without a lock, and relock
-commands land at least 33 cycles apart: each is a register write, and the
-slave raises the bridge request of the next write no sooner than three
-``hclk`` cycles after it dropped that of the last one (interface, Bridge). At
-most three releases therefore fall in the 74 cycles, at most four slots
-there are shortened, and at most 21 slots start there.
+release after 50 empty slots follows 196 cycles without a lock. Relock
+commands land at least five ``hclk`` cycles apart, less one ``clk`` cycle,
+which is when ``hresetn`` cuts the request of one short and the next is taken
+on the first edge after the reset (seven apart otherwise). A shortened slot
+lies between its release and the next, so five in the 74 cycles would need
+four releases within 72 cycles, and with ``hclk`` at most 200 MHz four
+releases span at least 74 cycles. At most four slots there are shortened,
+and at most 21 start there.
 
 After 50 empty slots the stage holds only zero samples and no
 pulses, so its output matches the model exactly. A relock during traffic can

@@ -22,7 +22,7 @@ clk                1      in          core clock, 1.0 GHz
 rst_n              1      in          core reset, active low, asynchronous
 tx_out_tvalid      1      out  clk    predistorted sample valid, one cycle per sample
 tx_out_tdata       32     out  clk    I in 15:0, Q in 31:16, 0 while tx_out_tvalid is 0
-hclk               1      in          AHB clock, 200 MHz
+hclk               1      in          AHB clock, at most 200 MHz
 hresetn            1      in   hclk   AHB reset, active low, released on an hclk edge
 hsel .. hwdata            in   hclk   AHB-Lite slave inputs
 hrdata             32     out  hclk   read data
@@ -45,16 +45,17 @@ together, and it is passed to the core when ``hsize`` is a word (3'b010) and
 ``haddr[1:0]`` is 0. Every beat of a burst is handled as a single transfer,
 and ``hburst``, ``hprot`` and ``hmastlock`` are ignored.
 
-=============================================  ===============================  =============
+=============================================  ===============================  ==========================================
 Address phase                                  Response                         Data phase
                                                                                 (``hclk``)
-=============================================  ===============================  =============
+=============================================  ===============================  ==========================================
 not selected, or ``htrans`` IDLE or BUSY       OKAY, no wait state              1
 word, aligned                                  OKAY, or ERROR from the core     see below
 ``hsize`` other than word                      ERROR, nothing is done           2
 ``haddr[1:0]`` other than 0                    ERROR, nothing is done           2
-any, while the core reset flag is set          ERROR, nothing is done           2
-=============================================  ===============================  =============
+any, while the core reset flag is set          ERROR, nothing is done           2 (3 or 4 right after ``hresetn``, see
+                                                                                Bridge)
+=============================================  ===============================  ==========================================
 
 Wait states have ``hreadyout`` 0 and ``hresp`` 0. An ERROR takes two cycles:
 ``hresp`` is 1 in both, and ``hreadyout`` is 0 in the first and 1 in the
@@ -126,7 +127,11 @@ performed, but it is not acknowledged.
 The core reset flag is a ``clk`` flip-flop that is 1 while the core is in
 reset. The slave sees it within one ``clk`` and three ``hclk`` cycles of the
 core reset beginning (16 ns), and sees it clear as long after the core reset
-ends, which is two ``clk`` cycles after ``rst_n`` rises.
+ends, which is two ``clk`` cycles after ``rst_n`` rises. ``hresetn`` clears
+the slave's copy, so during a core reset it is seen again from the third
+``hclk`` edge at which ``hresetn`` is high. A transfer taken on the first two
+of those edges gets its ERROR after one or two wait states: four cycles, or
+three for a read on the second edge.
 
 Register bus
 ------------

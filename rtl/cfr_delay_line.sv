@@ -6,11 +6,11 @@
 // the 74 cycles after its own. With k of the slots there shortened to one
 // cycle, (74 + 3k) / 4 rounded down start there: 18 with none, 21 with four.
 // Only a new lock shortens a slot, and at most one slot between two releases
-// of the lock. A release after 50 empty slots follows 196 cycles without a
-// lock, and relock commands come at least 33 cycles apart (each is a register
-// write, one four-phase handshake of the bridge across two-flop synchronizers
-// on both clocks), so at most three releases fall into the 74 cycles and at
-// most four slots there are shortened.
+// of the lock. Relock commands land at least five hclk cycles less one clk
+// cycle apart (when hresetn cuts one request short), so with hclk at most
+// 200 MHz four releases span at least 74 cycles. Five shortened slots in the
+// 74 cycles would need four releases within 72, so at most four slots there
+// are shortened.
 module cfr_delay_line (
     input  logic        clk,
     input  logic        rst,
