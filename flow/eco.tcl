@@ -59,7 +59,7 @@ set before [net_pins $block]
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        lappend placed $inst [[$inst getMaster] getName]
     }
 }
 # Inputs that reach logic with no buffer (sign-off's port_buffers item; timing
@@ -100,13 +100,13 @@ repair_timing -setup -skip_buffer_removal -skip_pin_swap -repair_tns 100
 # detailed-routing passes over the whole block: 30 new cells gave 128 markers
 # in run 10, 99 gave 1,257 in run 09.
 repair_timing -hold -hold_margin 12 -repair_tns 100
-foreach inst $placed {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+foreach {inst master} $placed {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
-foreach inst $placed {
+foreach {inst master} $placed {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
     }
