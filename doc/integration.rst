@@ -214,29 +214,28 @@ static IR drop, VDD                0.59%, 4.14 mV                  yes       12
 static IR drop, VSS                0.65%, 4.56 mV                  yes       12
 =================================  ==============================  ========  ===
 
-Release 2.0's build (run 18, not signed off yet: the slew of eight
-output-port inverters at SS is open) keeps the ports, pins, pin order and
-outline of release 1.2 and its power grid, and draws less power on the same
+Release 2.0's build (run 19) keeps the ports, pins, pin order and outline
+of release 1.2 and its power grid, and draws less power on the same
 workload:
 
 =================================  ==============================  ========  ===
 Quantity                           Value                           Estimate  Run
 =================================  ==============================  ========  ===
-power on the workload, TT          40.9 mW (release 1.2: 45.7)     yes       18
-cells and SRAMs from Liberty       28.9 mW (internal 19.1,         yes       18
+power on the workload, TT          40.9 mW (release 1.2: 45.7)     yes       19
+cells and SRAMs from Liberty       28.9 mW (internal 19.1,         yes       19
                                    switching 8.9, leakage 0.9)
-SRAMs' share                       15.3 mW (12.0 added, 3.3 from   yes       18
+SRAMs' share                       15.3 mW (12.0 added, 3.3 from   yes       19
                                    their views)
-clock network                      7.4 mW                          no        18
-static IR drop, worst rail         0.51%, 3.59 mV (VSS)            yes       18
+clock network                      7.4 mW                          no        19
+static IR drop, worst rail         0.51%, 3.60 mV (VSS)            yes       19
 =================================  ==============================  ========  ===
 
 Each SRAM's clock now passes a clock gate of its own, enabled by its chip
 enable, which the top does not see. The timing views in ``handoff/`` are
-run 18's.
+run 19's.
 
 The limit is 3% per rail. In run 12 the worst drop on both rails is at
-``u_adapt.u_ram_wgt.u_macro``; in run 18 it is at
+``u_adapt.u_ram_wgt.u_macro``; in run 19 it is at
 ``u_adapt.u_ram_fft_a.u_macro`` on VDD and at a clock buffer at (214.4,
 26.7) um on VSS. For the figure to hold, the top must provide
 the M8 straps above (or a denser grid) with a via stack at each crossing,

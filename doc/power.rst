@@ -90,11 +90,14 @@ release 1.2's RTL at the clock tree    45.95 mW  the clock-tree estimate reads h
 (run 16)
 first attempt at the clock tree        41.64 mW  SRAM gates, idle generators
 (run 16)
-first attempt, signed off (run 17)     41.54 mW  0.44 mW over the goal
+first attempt, through sign-off (run   41.54 mW  0.44 mW over the goal
+17)
 second attempt at the clock tree       41.18 mW  detector and scaler loads as well,
 (run 16)                                         placed on 4 threads
-second attempt with the 22-entry       40.92 mW  0.18 mW under the goal
-delay line, signed off (run 18)
+second attempt with the 22-entry       40.92 mW  0.18 mW under the goal; slew open
+delay line, through sign-off (run 18)
+release 2.0, signed off (run 19)       40.94 mW  0.16 mW under the goal; run 18's
+                                                 placement, clock tree onward again
 =====================================  ========  ====================================
 
 The SRAM gates saved 2.70 mW and the generator loads 1.59 mW in run 17, as
@@ -103,4 +106,5 @@ tree builder added delay buffers (BUFx12f) to level the new gated branches.
 In run 18 the detector and scaler loads, with two more entries in each CFR
 delay line, took the two CFR stages from 10.80 to 10.15 mW and the block to
 40.92 mW, 0.62 mW under run 17, where the clock-tree estimates of run 16
-gave 0.46 mW.
+gave 0.46 mW. Run 19 redid the clock tree and the stages after it with the
+electrical repair margin, and drew 0.01 mW more.

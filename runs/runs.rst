@@ -23,7 +23,9 @@ new build folder whose stages ran as their inputs changed, signed off at
 ``8bdd118``. Run 18 is one build of ``3017066`` (both power attempts and
 the 22-entry CFR delay line) from an empty folder, signed off at
 ``48c420a``, which adds only the views, picture, figures and pending rows
-that it gave.
+that it gave. Run 19 is release 2.0: run 18's placement with the clock tree
+and every stage after it redone by make with the electrical repair margin
+(flow of ``a74cfcf``), signed off at ``fd6d4c0``.
 
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
 Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells    Util   Area (um2)  Record
@@ -46,4 +48,5 @@ Run  Commit   Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Cells
 16   c4a553d  CTS        +0.1      0         -19.2 FF   not run   not run  n/a      n/a    n/a         16_power_at_clock_tree
 17   8bdd118  sign-off   -1.9      -2.8      +3.2 FF    0         1        114,765  59.3%  16,224.6    17_power_build
 18   48c420a  sign-off   +1.3      0         +5.5 FF    0         0        115,685  59.4%  16,396.0    18_delay_line_build
+19   fd6d4c0  sign-off   +2.9      0         +5.3 FF    0         0        115,839  59.5%  16,408.0    19_electrical_margin
 ===  =======  =========  ========  ========  =========  ========  =======  =======  =====  ==========  =====================
